@@ -1,0 +1,627 @@
+.. ================================================================
+..  specification.rst  Nefta-PCU block specification
+.. ================================================================
+
+=====================================
+Nefta-PCU pixel compensation unit
+=====================================
+
+1 Design
+========
+
+nefta_pcu is the local-dimming pixel compensation unit of a timing controller
+for a 3840 x 2160, 60 Hz panel. The controller holds two instances, one for
+each half of the panel (1920 x 2160 pixels). Each instance takes two pixels a
+cycle on the pixel clock pclk (137.5 MHz) with the backlight estimate of each
+pixel, and returns two compensated 10-bit pixels a fixed number of cycles
+later.
+
+Each of the two lanes linearizes its pixel through a degamma curve, multiplies
+it by the reciprocal of its backlight, compresses whatever exceeds the knee of
+its zone, re-encodes the result through a piecewise-linear regamma table held
+in SRAM and dithers it to 10 bits. A zone unit counts the overflowing pixels
+and the peak overshoot of each of 96 zones and computes the knee and slope of
+every zone for the next frame during vertical blanking. An AHB-Lite slave on
+the fabric clock hclk (50 MHz) holds the registers and feeds table writes to
+the pixel clock domain through an 8-entry queue that drains in blanking. The
+144-bit frame-memory bus of the overdrive engine crosses the block through
+exactly two pclk flop stages.
+
+The block is hardened flat on IHP SG13G2 with seven single-port SRAM macros,
+full scan in eight chains and clock gating. Ports and registers are given in
+the Nefta-PCU interface specification.
+
+The following figures apply throughout.
+
+========================== ==============================================
+Item                       Value
+========================== ==============================================
+pclk                       137.5 MHz (7.27 ns), slow corner 1.08 V, 125 C
+hclk                       50 MHz (20 ns), asynchronous to pclk
+Throughput                 2 pixels a cycle, 275 Mpixel/s
+Half-panel need            249 Mpixel/s of active video
+Latency L                  10 cycles, port to port, every pixel
+Frame bus                  144 bits, exactly 2 pclk stages
+Zones                      96 (8 columns x 12 rows)
+DEGAMMA_POINTS             33 (17 accepted)
+========================== ==============================================
+
+2 Pixel pipeline
+================
+
+2.1 Beats and handshake
+-----------------------
+
+A beat is one transfer on the pixel input: two pixels, their two backlight
+values, DE, hsync and vsync. A beat is accepted in a cycle in which
+pix_in_valid and pix_in_ready are both high. Blanking beats (DE low) are
+accepted and passed like active ones, so the syncs keep their timing.
+
+Both lanes form one pipeline that moves as a whole on a registered advance
+signal. In a cycle with advance high every stage register takes the content
+of the stage before it. A cycle in which advance is high and no beat is
+accepted puts a bubble into the pipeline. A bubble is never delivered at the
+output. It carries the DE value of the last accepted beat (low after reset),
+so that a gap inside an active line is treated as part of the line wherever
+the pipeline decides on DE (section 6.3).
+
+The output holds a two-entry buffer. A beat leaves in a cycle in which
+pix_out_valid and pix_out_ready are both high. pix_out_ready is used only to
+pop the buffer and to compute the next value of advance, so no path from a
+port fans out to the pipeline. With N beats held in the buffer at the end of
+a cycle, advance is high in the next cycle exactly when N is at most 1.
+pix_in_ready equals advance, except that it is held low while the pixel
+domain is in reset and until the zone unit has initialized its memory
+(section 5.6).
+
+With pix_out_ready held high, a beat accepted in cycle t is presented on the
+pixel output in cycle t + L, L = 10, for every beat. A cycle without advance
+delays every beat in flight by one cycle. Pixel data outputs are zero while
+pix_out_de is low. hsync, vsync and DE leave unchanged with their beat.
+
+2.2 Stage table
+---------------
+
+The stage registers are numbered by the cycle after acceptance in which they
+hold the beat. The logic of a stage reads the register before it. Delays are
+the planned logic at the slow corner. Stages marked R, G and K fall under the
+routed stage rule: none may keep more than 2.5 ns of setup slack.
+
+======= ===== ============================================================= ========
+Cycle   Stage Work                                                          Logic
+======= ===== ============================================================= ========
+0       P0    port registers: pixels, backlight, DE, syncs                  0.3 ns
+1       D1    degamma segment select (two DEGAMMA_POINTS:1 muxes per colour) 2.5 ns
+1       R1    floor, normalize, seed ROM from the raw code, e = m x x0      5.5 ns
+2       D2    degamma interpolation and rounding                            4.0 ns
+2       R2    x1 = x0 x (2 - e), round to the gain, one clone per colour    5.8 ns
+3       G1    c = lin x gain per colour; overflow and overshoot; zone       5.5 ns
+              parameters selected into one register set per colour
+4       K1    (c - knee) x slope, comparison c > knee                       5.5 ns
+5       K2    add knee, round, clip; regamma index and fraction; SRAM       3.8 ns
+              address
+6       M1    regamma SRAM read, A_DOUT captured at the macro pins          5.2 ns
+7       I1    regamma interpolation, saturated to 4095                      4.5 ns
+8       T1    4 x 4 ordered dither, rotated each frame, saturated to 1023;  2.0 ns
+              bypass select
+9       P1    output buffer, drives the ports                               0.3 ns
+======= ===== ============================================================= ========
+
+The SRAM is the register between K2 and M1: it captures the address at the
+edge that closes K2 and presents the entry during M1. The SRAM reads in every
+cycle with advance high whose K2 beat is an active beat. While advance is low
+the SRAM does not read, so A_DOUT keeps the entry of the beat in M1 until it
+is captured. The degamma stages D1 and D2 run beside R1 and R2.
+
+Datapath registers load only for active beats (advance high, beat valid, DE
+high), through one clock gate per stage, lane and register bank. The R stages
+of lane 0 also load for the zone unit's reciprocal slots (section 5.4). The
+control registers of every stage (valid, DE, syncs and the tags of sections
+3.7 and 5) load on every cycle with advance high.
+
+2.3 Bypass
+----------
+
+With CONTROL.ENABLE clear for the frame of a beat, each output pixel of an
+active beat equals its input code. The input code travels with the beat for
+this purpose. The degamma, reciprocal and zone unit keep running, so the
+statistics are collected in bypass too.
+
+3 Arithmetic
+============
+
+3.1 Conventions
+---------------
+
+All values are unsigned integers unless stated. rnd(x, s) is x divided by 2^s
+and rounded to nearest with ties up, computed as (x + 2^(s-1)) >> s for s > 0
+and x for s = 0. Every step below is bit-exact. The reference model (model/)
+implements each step as written, and the testbench compares every output beat
+with it.
+
+================== ================== ============================================
+Value              Width              Meaning
+================== ================== ============================================
+pixel code p       10                 input colour code, 0 to 1023
+linear light lin   14                 degamma output, full scale 16383
+backlight bl       12                 input estimate, 0 to 4095
+b                  12                 max(bl, 256)
+gain g             16                 5 integer and 11 fraction bits, about 2^23 / b
+compensated c      18                 c > 16383 is an overflow
+knee output y      14                 0 to 16383
+regamma output v   12                 0 to 4095
+output code q      10                 0 to 1023
+================== ================== ============================================
+
+3.2 Degamma
+-----------
+
+The curve has N = DEGAMMA_POINTS points P[0] to P[N-1] of 14 bits, held in
+flops and shared by all six colour channels. The segment width is
+S = 1024 / (N - 1), 32 for N = 33 and 64 for N = 17, with s = log2(S). For a
+code p the segment is i = p >> s and the fraction f = p mod S. Then::
+
+    lin = (P[i] x S + (P[i+1] - P[i]) x f + S/2) >> s
+
+computed in signed arithmetic with a floor shift. This is the weighted mean
+rnd(P[i] x (S - f) + P[i+1] x f, s), so lin always lies between P[i] and
+P[i+1] and needs no clamp. P[N-1] is the value at code 1024.
+
+The reset value of the points is the ramp P[k] = min(16 x S x k, 16383), which
+gives lin = 16 x p below the last segment.
+
+3.3 Reciprocal and gain
+-----------------------
+
+The gain of a pixel is the result of one Newton step from a 64-entry seed,
+not 2^23 / b. With b = max(bl, 256)::
+
+    n   = number of left shifts that bring b into 2048 to 4095 (0 to 3)
+    m   = b << n                                   12 bits, value m / 4096 in [0.5, 1)
+    j   = m[10:5]                                  seed index
+    x0  = SEED[j] = floor((2^23 + D) / (2 D)),  D = 4128 + 64 j
+                                                   10 bits, value x0 / 512
+    e   = m x x0                                   22 bits, exact
+    t   = 2^22 - e                                 value (2 - e) in units of 2^-21
+    tr  = rnd(t, 4)                                18 bits
+    x1  = x0 x tr                                  28 bits, exact
+    g   = rnd(x1, 15 - n)                          16 bits
+
+SEED[j] is 1/midpoint of its interval of m, rounded, from 1016 (j = 0) down
+to 514 (j = 63). Over all 4096 backlight codes the gain lies between
+2^23 / b - 2.03 and 2^23 / b + 0.50 (model sweep, model/sweeps.py): 3575 codes
+round to 2^23 / b, 260 are 1 below and 261 are 2 below, the largest error being
+near b = 264. For example b = 256 gives 32766 and b = 300 gives 27961.
+
+The seed ROM is indexed from the raw code in parallel with the floor and the
+normalization (one 64-entry table per shift, selected by n), and x0 enters the
+first multiply as its recoded operand. The gain register of each lane is
+cloned once per colour, each clone beside that colour's G1 logic.
+
+3.4 Gain multiply
+-----------------
+
+For each colour, c = rnd(lin x g, 11). Because lin is at most 16383 and g at
+most 32768, c is at most 262128 and always fits 18 bits, so no saturation is
+needed. A pixel overflows when the largest of its three c values exceeds
+16383. Its overshoot is that largest c minus 16383, and zero for a pixel that
+does not overflow.
+
+3.5 Soft clip
+-------------
+
+Each zone has a knee k (14 bits) and a slope a (16 bits, value a / 65536).
+For each colour::
+
+    y = c                                     if c <= k
+    y = min(16383, k + rnd((c - k) x a, 16))  if c > k
+
+With the neutral parameters k = 16383 and a = 65535 the clip is
+y = min(c, 16383).
+
+3.6 Regamma
+-----------
+
+Each lane has one table per colour of 256 entries, each with a point
+(12 bits) and a slope (20 bits, output codes per input code in units of
+2^-12). Entries 0 to 31 cover y = 0 to 127 in steps of 4. For y of 128 and
+above, with k = floor(log2 y) (7 to 13), octave k has 32 entries of width
+2^(k-5)::
+
+    y < 128:   index = y >> 2,                       f = y mod 4
+    y >= 128:  index = 32 (k - 6) + y[k-1 : k-5],    f = y mod 2^(k-5)
+
+So the index fills 0 to 255 exactly once over y = 0 to 16383, and f is 2 to 8
+bits wide and never leaves its entry (model sweep of all 16384 codes). The
+output is::
+
+    v = min(4095, point + rnd(slope x f, 12))
+
+3.7 Dither
+----------
+
+The 12-bit value is reduced to 10 bits by a 4 x 4 ordered dither::
+
+    q = min(1023, (4 v + M[y mod 4][x mod 4]) >> 4)
+
+x is the pixel's column in the line (lane 0 holds column 2 x pair, lane 1
+column 2 x pair + 1), y the active line of the frame, both counted from 0 as
+in section 5.1. The matrix rotates by a quarter turn each frame. With frame
+phase r (0 to 3)::
+
+    M0 =   0  8  2 10        M1[y][x] = M0[3-x][y]
+          12  4 14  6        M2[y][x] = M0[3-y][3-x]
+           3 11  1  9        M3[y][x] = M0[x][3-y]
+          15  7 13  5
+
+The phase is 0 after reset and steps by one at each frame start (section 5.1).
+The saturation matters only for v = 4093 to 4095, which would otherwise give
+1024 and wrap to 0.
+
+4 Memories
+==========
+
+All seven macros are kit SRAMs behind one wrapper (rtl/nefta_sram.sv), with
+A_DLY tied high, the BIST port tied off and the bit mask tied to all ones.
+
+=================================== ================================ ==========================================
+Instance                            Macro                            Use
+=================================== ================================ ==========================================
+u_lane0, u_lane1 u_regamma_r, _g,_b RM_IHPSG13_1P_256x32_c2_bm_bist  regamma entry {slope[19:0], point[11:0]}
+u_zone.u_memory                     RM_IHPSG13_1P_256x64_c2_bm_bist  zone parameters and statistics
+=================================== ================================ ==========================================
+
+A_DOUT is valid 5.19 ns after A_CLK at the slow corner, so every read port
+goes straight into a register with no logic ahead of it. The macros' inputs
+have up to 0.9 ns of hold at the slow corner, which the clock plan of section
+9 and the hold repair cover. The regamma tables are undefined after power-up
+and must be loaded before CONTROL.ENABLE is set. A reset does not clear them,
+but after a reset of the pixel domain software must treat them as lost.
+
+The zone memory holds two words a zone.
+
+========= ======================================= ===============================
+Address   Bits                                    Content
+========= ======================================= ===============================
+z         [29:16] knee, [15:0] slope              parameters of zone z (0 to 95)
+128 + z   [35:18] count, [17:0] peak              statistics of zone z
+========= ======================================= ===============================
+
+Other bits read as written (zero). Addresses 96 to 127 and 224 to 255 are
+unused.
+
+5 Zone unit
+===========
+
+5.1 Position
+------------
+
+The zone unit follows each beat at G1. A frame starts at a beat whose vsync is
+high after a beat whose vsync was low. At a frame start the line and pair
+counters clear, the frame phase of the dither steps, and the register values
+received from the fabric side (section 7.2) take effect. A line ends at a beat
+with DE low after a beat with DE high. The pair index counts the active beats
+of a line from 0, the line index the ended lines of the frame from 0.
+
+Zone widths and heights come from ZONE.WIDTH (pairs) and ZONE.HEIGHT (lines);
+0 stands for 256. The zone column is min(7, pair / WIDTH) and the zone row
+line / HEIGHT. A frame has exactly 12 x HEIGHT active lines. When the last of
+them ends the line index returns to 0, so frames without vsync also work.
+Zone z = 8 x row + column.
+
+5.2 Statistics
+--------------
+
+For each zone of the current row, the unit accumulates in flops the count of
+overflowing pixels (18 bits, both lanes) and the peak overshoot (18 bits).
+Neither can overflow, because a zone holds at most 256 x 2 x 256 pixels. The
+accumulators clear when their row's statistics have been written.
+
+5.3 Row change
+--------------
+
+When a line that ends a zone row r (r = 0 to 10) leaves G1, the zone unit
+writes the eight statistics words of row r, clears the accumulators, and reads
+the eight parameter words of row r + 1 into the knee registers, which feed
+G1 of both lanes. The sequence takes at most 20 cycles, so it needs at least
+24 beats with DE low between the two lines (the required horizontal
+blanking at a zone-row change). Elsewhere one beat with DE low between lines
+is enough.
+
+5.4 Frame end and knee update
+-----------------------------
+
+When the last line of row 11 leaves G1, the unit runs the frame sequence:
+
+1. It writes the eight statistics words of row 11 and clears the accumulators.
+2. For each zone z it reads the statistics word, computes the zone's next
+   parameters, and writes them back.
+3. It reads the parameter words of row 0 into the knee registers.
+
+The reciprocal of step 2 is lane 0's: the zone unit replaces the backlight of
+a beat with DE low (or a bubble) at the input of lane 0's P0 backlight
+register and takes the gain when that slot leaves R2. With KNEE the register
+value and h = 16383 - KNEE::
+
+    count = 0:   knee = 16383,  slope = 65535                (no clip)
+    count > 0:   r  = h + peak                               (1 to 262128)
+                 sh = 0 and b = r                            if r < 4096
+                 sh = bitlen(r) - 12 and b = min(4095, rnd(r, sh))  otherwise
+                 g  = gain of b, as in section 3.3 (b floored at 256 there)
+                 knee  = KNEE
+                 slope = min(65535, rnd(h x g, 7 + sh))
+
+The sequence uses the KNEE value in force when it starts, even if a frame
+start falls inside it. This maps the zone's largest c, 16383 + peak, to about
+16383. For r below 256
+the floor of the reciprocal makes the slope steeper than h / r. The frame
+sequence takes at most 400 cycles, so a frame needs at least 512 beats with
+DE low between its last active line and the first active line of the next
+frame (the required vertical blanking).
+
+5.5 Short blanking
+------------------
+
+With blanking shorter than sections 5.3 and 5.4 require, the block neither
+loses a pixel nor changes its latency, and every sequence runs to its end. The
+reciprocal slots of the frame sequence are then taken only from beats with DE
+low, so the sequence continues in later blanking. A row change or frame end
+that occurs while a sequence is still running is not started: that row's
+statistics are lost and the knee registers keep their content. Pixels that
+reach G1 before the knee registers are loaded use the parameters held at the
+time. The frame that follows a frame with the required blanking is again
+compensated as the model gives.
+
+5.6 Initialization
+------------------
+
+After the pixel domain leaves reset, the zone unit writes the neutral
+parameters (knee 16383, slope 65535) into all 96 parameter words, with the
+knee registers reset to the same values. pix_in_ready stays low until this
+is done (about 100 cycles). The statistics words need no initialization,
+because every statistics word is written in a frame before the frame sequence
+reads it.
+
+6 Tables and the write queue
+============================
+
+6.1 Tables
+----------
+
+Software writes the tables through TABLE_ADDR and TABLE_DATA (interface
+specification, section 3). Each accepted TABLE_DATA write puts one entry
+{select, index, data} into the queue.
+
+======= ================== ====================== ===========================
+Select  Table              Index                  Data
+======= ================== ====================== ===========================
+0       degamma points     0 to DEGAMMA_POINTS-1  [13:0] point
+1 to 3  lane 0 red, green, 0 to 255               [31:12] slope, [11:0] point
+        blue regamma
+4 to 6  lane 1 red, green, 0 to 255               as above
+        blue regamma
+7       reserved           -                      refused with ERROR
+======= ================== ====================== ===========================
+
+A degamma entry with an index of DEGAMMA_POINTS or more is drained and has no
+effect.
+
+6.2 Queue
+---------
+
+The queue is an asynchronous FIFO of 8 entries, written on hclk and read on
+pclk, with Gray-coded pointers. Each pointer reaches the other side through
+three flop stages. The entry storage is written on hclk and not reset. The
+pixel side pops the head entry into a write register and writes it into its
+table as soon as the drain rule allows, one entry a cycle at most. Entries are
+written in the order they were accepted; a blocked head entry holds back the
+entries behind it.
+
+6.3 Drain rule
+--------------
+
+An entry is written only into a table that no active beat is about to read,
+so a line is compensated wholly with the old or wholly with the new value of
+each entry. Here an active beat is a beat with DE high or a bubble that
+carries DE high (section 2.1), so a gap inside a line never lets an entry
+drain.
+
+* A degamma entry is written in a cycle with no active beat in D1 (that is,
+  in the P0 register).
+* A regamma entry is written in a cycle whose closing edge does not capture an
+  active beat's address: there is no active beat in K2 and, while advance is
+  low, none in M1 either (its entry is then still on A_DOUT).
+
+With pix_out_ready high, the queue drains in horizontal and vertical blanking
+only. An 8-entry queue empties in any horizontal blanking of 8 beats or more.
+
+7 Clocks and clock domains
+==========================
+
+7.1 Clocks
+----------
+
+pclk clocks the pixel pipeline, the zone unit, the pixel side of the queue,
+the frame bus and the pixel copies of the registers. hclk clocks the AHB
+slave, the registers and the fabric side of the queue. The two clocks are
+asynchronous. In the scan shift mode both run at 20 MHz.
+
+7.2 Register transfer
+---------------------
+
+The pixel domain uses CONTROL.ENABLE, ZONE.WIDTH, ZONE.HEIGHT and KNEE. The
+fabric side sends all four as one bundle through a four-phase request and
+acknowledge handshake: it holds the bundle in a register, raises the request,
+and the pixel side, seeing the request through a two-stage synchronizer,
+copies the bundle into its pending register and raises the acknowledge. A
+write to any of these registers marks the bundle for sending, and a bundle
+marked while a transfer is running is sent after it, so the last written
+values always arrive. The pending values take effect at the next frame start
+(section 5.1). STATUS.SYNC_BUSY is set while a bundle is marked or in flight.
+
+7.3 Crossings
+-------------
+
+=========================== ========== ======== ==================================
+Signal                      From       To       Scheme
+=========================== ========== ======== ==================================
+prst_n                      pin        pclk     reset synchronizer, 2 stages
+pixel-domain reset          pclk       hclk     synchronizer, 2 stages (flush)
+hresetn                     hclk       pclk     synchronizer, 2 stages (flush)
+bundle request              hclk       pclk     synchronizer, 2 stages
+bundle data                 hclk       pclk     qualified by the request
+bundle acknowledge          pclk       hclk     synchronizer, 2 stages
+queue write pointer (Gray)  hclk       pclk     synchronizer, 3 stages
+queue read pointer (Gray)   pclk       hclk     synchronizer, 3 stages
+queue entries               hclk       pclk     qualified by the write pointer
+=========================== ========== ======== ==================================
+
+Every crossing path is bounded to one pclk period (7.27 ns) with the clock
+latency ignored.
+
+8 Resets
+========
+
+8.1 Reset inputs
+----------------
+
+prst_n resets the pixel domain. It is asserted asynchronously and released
+through a two-stage synchronizer on pclk. hresetn is the fabric's bus reset,
+already released synchronously to hclk; it resets the AHB slave and registers
+directly, so the slave takes a transfer in the first cycle after release, and
+passes through a synchronizer only where it enters the pixel domain. Every
+flop of a domain has an asynchronous reset from that domain's reset, except
+the queue storage and the frame bus stages, which have no reset.
+
+8.2 Reset of the pixel domain alone
+-----------------------------------
+
+prst_n clears the pipeline (beats in flight are lost), the output buffer
+(pix_out_valid low), the zone unit, the degamma points (to the ramp of
+section 3.2), the pixel side of the queue and the pixel copies of the
+registers (to their reset values, so compensation is off). pix_in_ready
+stays low until the zone memory is initialized after release. The regamma
+tables must be reloaded.
+
+The fabric side sees the reset through its flush synchronizer. While it is
+seen, and for two hclk cycles after it ends, the fabric side clears its queue
+pointer and pointer synchronizer, refuses every TABLE_DATA write with an ERROR
+response, and shows STATUS.PBUSY. It clears CONTROL.ENABLE, sets the sticky
+STATUS.PRESET, and restarts its half of the handshake with the bundle marked,
+so the pixel side receives the other registers again (with ENABLE clear). The
+AHB slave keeps running, and register reads and writes are answered as usual.
+
+8.3 Reset of the fabric domain alone
+------------------------------------
+
+hresetn resets the registers to their reset values, the fabric side of the
+queue and its half of the handshake. The pixel side sees the reset through
+its flush synchronizer: while it is seen and for two pclk cycles after, it
+clears its read pointer and pointer synchronizer, discards the entry in its
+write register, and drains nothing. Only whole entries are ever written into
+a table. The pixel side restarts its half of the handshake, and the fabric
+side, with the bundle marked at reset, sends the reset values, which take
+effect at the next frame start. Pixels keep flowing throughout.
+
+8.4 Flush timing
+----------------
+
+Each flush is asserted and released synchronously in the surviving clock, so
+that no pointer, flag or table input there changes between clock edges. A
+reset also changes the other side's pointer at once; because that pointer
+reaches the surviving side through three stages and the flush through two,
+the flush is in force before the changed pointer can be seen, even when the
+first stages resolve a cycle apart.
+
+8.5 Minimum reset lengths
+-------------------------
+
+================ ======================= ========================================================
+Reset            Minimum low time        Derivation
+================ ======================= ========================================================
+prst_n           100 ns (5 hclk cycles)  fabric flush seen within 3 hclk cycles, queue pointer
+                                         cleared at the next edge (80 ns); one cycle of margin
+hresetn          3 hclk cycles (60 ns)   pixel flush seen within 3 pclk cycles, read pointer
+                                         cleared at the next edge (29 ns), so the fabric side
+                                         leaves reset reading a cleared pointer; margin to 60 ns
+Both together    each its own minimum    the two flushes are independent
+================ ======================= ========================================================
+
+9 Clock gating and scan
+=======================
+
+Clock gates are sg13g2_slgcp_1 cells behind a wrapper (rtl/nefta_clock_gate.sv),
+one per pipeline stage and lane and per register bank. Their test enable is
+scan_en.
+
+Full scan replaces every flop. Chain 7 holds the hclk domain, chains 0 to 6
+the pclk domain, split evenly and stitched by placement. No chain ends on the
+first stage of a synchronizer. In test_mode every asynchronous reset is taken
+from its reset port directly, bypassing the reset synchronizer. Each scan_out
+is gated with test_mode, so it is low in the functional mode. In the RTL,
+scan_out[i] is test_mode AND scan_in[i]; scan insertion puts chain i between
+the two.
+
+10 Clock plan
+=============
+
+pclk enters at the middle of the west edge. Its tree runs a trunk east along
+the middle band and branches north and south to the lanes, with clusters of
+at most eight sinks (the kit's fanout limit). The SRAM clock pins are on a
+branch planned to arrive about 0.4 ns before the lane registers, which helps
+both the read path of section 4 and the macros' input hold. Registers at ports
+are held within 300 ps of the mean arrival, and port budgets count from that
+mean. hclk enters on the north edge above the fabric interface and has a small
+tree of its own.
+
+11 Floorplan and power
+======================
+
+11.1 Sizes
+----------
+
+The macros take 6 x 416.64 x 118.78 + 784.48 x 118.78 = 390,111 um2. With
+about 0.62 mm2 of standard cells after scan, clock tree and repair, 53%
+utilization gives a core of 1.906 mm2, which is 1,691 x 1,127 um at 1.5:1. The
+outline is set at RTL freeze from the measured area.
+
+A row of three regamma SRAMs with 10 um gaps is 3 x 416.64 + 2 x 10 = 1,270 um.
+With the 100 um frame-bus channel this leaves a west strip of 321 um at the
+planned core width. Below about 0.61 mm2 of cells the strip falls under 300 um,
+and the floorplan must change rather than the utilization.
+
+11.2 Regions
+------------
+
+The floorplan follows the data flow from west to east. Lane 0 occupies the
+north half and lane 1 mirrors it in the south half.
+
+============================ ===================================================
+Region                       Content
+============================ ===================================================
+West strip, about 300 um     P0 registers, degamma and reciprocal of each lane;
+                             the degamma points in the middle band
+North row, east of channel   lane 0 regamma SRAMs r, g, b, R0 (pins facing south)
+South row, east of channel   lane 1 regamma SRAMs, MX (pins facing north)
+Beside each SRAM             that colour's G1, K1, K2, capture, I1 and T1 logic;
+                             P1 at the east edge
+Middle band                  zone unit and knee registers in the centre, zone
+                             memory in the east
+Channel, 100 um, full height frame bus, macro-free; stage 1 at the north edge,
+                             stage 2 at the south edge
+North-west corner            AHB slave, registers and queue write side
+============================ ===================================================
+
+The regions guide placement and are not fences. The frame bus runs vertically
+on Metal2 and Metal4; over a macro only Metal5 is free for signals, so no SRAM
+may sit in the channel.
+
+11.3 Power grid
+---------------
+
+Signals route on Metal1 to Metal5. The grid has Metal1 rails, horizontal
+Metal5 straps and vertical TopMetal1 straps, which are the block's VDD and
+VSS pins. A macro grid of Metal5 straps crosses the SRAMs' Metal4 supply pins
+(VDD, VDDARRAY, VSS). No shape is drawn on TopMetal2, which belongs to the
+chip. Static IR drop stays within 3% per rail with the supply fed at the
+crossings of the chip's TopMetal2 straps.
