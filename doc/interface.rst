@@ -98,7 +98,8 @@ Offset Name        Access Fields (reset value)
 0x010  KNEE        RW     [13:0] KNEE, knee point of overflowing zones (12288)
 0x014  STATUS      RO/W1C [3:0] LEVEL, entries in the queue (0);
                           [8] OVERFLOW, sticky, W1C (0);
-                          [9] PRESET, sticky, W1C, the pixel domain was reset (0);
+                          [9] PRESET, sticky, W1C, the pixel domain was reset (0, and set
+                          while a pixel reset is seen, so 1 after power-up);
                           [10] PBUSY, pixel domain in reset, table writes refused (0);
                           [11] SYNC_BUSY, register bundle marked or in flight (1 after reset)
 0x020  TABLE_ADDR  RW     [7:0] INDEX (0), [10:8] SELECT (0)

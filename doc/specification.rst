@@ -189,7 +189,7 @@ not 2^23 / b. With b = max(bl, 256)::
 
 SEED[j] is 1/midpoint of its interval of m, rounded, from 1016 (j = 0) down
 to 514 (j = 63). Over all 4096 backlight codes the gain lies between
-2^23 / b - 2.03 and 2^23 / b + 0.50 (model sweep, model/sweeps.py): 3575 codes
+2^23 / b - 2.031 and 2^23 / b + 0.500 (model sweep, model/sweeps.py): 3575 codes
 round to 2^23 / b, 260 are 1 below and 261 are 2 below, the largest error being
 near b = 264. For example b = 256 gives 32766 and b = 300 gives 27961.
 
@@ -297,7 +297,8 @@ unused.
 ------------
 
 The zone unit follows each beat at G1. A frame starts at a beat whose vsync is
-high after a beat whose vsync was low. At a frame start the line and pair
+high after a beat whose vsync was low; after a reset the previous beat counts
+as one with vsync low. At a frame start the line and pair
 counters clear, the frame phase of the dither steps, and the register values
 received from the fabric side (section 7.2) take effect. A line ends at a beat
 with DE low after a beat with DE high. The pair index counts the active beats
@@ -315,7 +316,9 @@ Zone z = 8 x row + column.
 For each zone of the current row, the unit accumulates in flops the count of
 overflowing pixels (18 bits, both lanes) and the peak overshoot (18 bits).
 Neither can overflow, because a zone holds at most 256 x 2 x 256 pixels. The
-accumulators clear when their row's statistics have been written.
+accumulators clear when their row's statistics have been written. A frame
+start does not clear them, so the counts of a row that a frame start cut
+short carry over into row 0 of the new frame.
 
 5.3 Row change
 --------------
@@ -369,8 +372,11 @@ low, so the sequence continues in later blanking. A row change or frame end
 that occurs while a sequence is still running is not started: that row's
 statistics are lost and the knee registers keep their content. Pixels that
 reach G1 before the knee registers are loaded use the parameters held at the
-time. The frame that follows a frame with the required blanking is again
-compensated as the model gives.
+time. A vertical blanking counts with the frame that it precedes. Skipped
+sequences leave statistics words of an earlier frame in the zone memory, so
+the frame after a frame with short blanking can be compensated from partly
+stale statistics. From the second frame after the last frame with short
+blanking on, the output is again exactly as the model gives.
 
 5.6 Initialization
 ------------------
@@ -380,7 +386,7 @@ parameters (knee 16383, slope 65535) into all 96 parameter words, with the
 knee registers reset to the same values. pix_in_ready stays low until this
 is done (about 100 cycles). The statistics words need no initialization,
 because every statistics word is written in a frame before the frame sequence
-reads it.
+reads it, provided the blanking is as required.
 
 6 Tables and the write queue
 ============================
@@ -413,7 +419,9 @@ The queue is an asynchronous FIFO of 8 entries, written on hclk and read on
 pclk, with Gray-coded pointers. Each pointer reaches the other side through
 three flop stages. The entry storage is written on hclk and not reset. The
 pixel side pops the head entry into a write register and writes it into its
-table as soon as the drain rule allows, one entry a cycle at most. Entries are
+table as soon as the drain rule allows, one entry a cycle at most. An entry
+leaves STATUS.LEVEL only when its table write is made, so eight entries that
+cannot drain fill the queue. Entries are
 written in the order they were accepted; a blocked head entry holds back the
 entries behind it.
 

@@ -1,0 +1,67 @@
+.. ================================================================
+..  design_review.rst  Review findings of the Nefta-PCU plan
+.. ================================================================
+
+===================================
+Nefta-PCU design review findings
+===================================
+
+1 Findings
+==========
+
+The plan was reviewed by working concrete cases through it. Each finding
+below has a failing case, its severity, the fix taken into the
+specification, and the test or run that covers it. Findings R1 to R11 come
+from the first review, S1 to S3 from a second review of the plan.
+
+The findings are listed in the table below.
+
+==== ======== ============================================ ============================================ ==================================
+ID   Severity Failing case                                 Fix                                          Covered by
+==== ======== ============================================ ============================================ ==================================
+R1   high     The regamma table needed 288 entries, so     Entries 0 to 31 cover codes 0 to 127 in      model sweep of all 16384 knee
+              knee outputs 8192 to 16383 wrapped onto      steps of 4, octaves 7 to 13 get 32 entries   outputs (model/sweeps.py); bench
+              the darkest entries.                         each, 256 in all.                            run regamma_edges
+R2   high     gain = round(2^23 / b) contradicted the      The gain is the Newton result of section     model sweep of all 4096 codes;
+              one-step Newton result for about 500 of      3.3, with its error bound stated.            bench run backlight
+              the 3840 codes.
+R3   high     Row 11's statistics were written after the   Frame end writes row 11, then computes and   bench run zones
+              knee update, so zones 88 to 95 never got a   clears, then reads row 0.
+              knee from their own counts.
+R4   medium   The queue drained into an SRAM whose         Regamma writes are blocked by an active      bench runs stalls (edge stalls,
+              address register was capturing the first     beat in K2, and in M1 while stalled;         queue busy through video)
+              active beat of a line.                       degamma writes by one in D1.
+R5   medium   Full-scale codes rounded to 1024 and         I1 saturates at 4095, T1 at 1023.            bench run regamma_edges (16
+              wrapped to 0.                                                                             positions, 4 rotations)
+R6   high     A transfer in the first cycle after          hresetn resets the slave directly and is     bench runs reset_fabric,
+              hresetn rose was lost behind a reset         synchronized only into the pixel domain.     reset_sweep
+              synchronizer.
+R7   high     After hresetn alone a stale queue slot       Flushes clear pointers and pointer           bench runs reset_fabric,
+              drained into a table.                        synchronizers and hold not-empty low.        reset_sweep
+R8   medium   A full queue held the AHB bus while the      A write to a full queue gets ERROR and       bench run tables
+              pixel output was stalled.                    sets a sticky flag.
+R9   high     Zone select and long wires did not fit       Parameters are selected one cycle early      placed timing, stage table
+              K1 and G1.                                   into per-colour registers; the gain is       (runs/)
+                                                           cloned per colour.
+R10  high     R1 did not fit one cycle with scan flops.    Seed ROM indexed from the raw code in        placed timing, stage table
+                                                           parallel with normalization.                 (runs/)
+R11  medium   The SRAM row did not fit the die at 53%.     100 um channel, 10 um gaps, positions        floorplan check in CI; measured
+                                                           derived from the core width.                 utilization
+S1   high     A flush asserted asynchronously by the       Flushes are synchronized on assertion too,   bench run reset_sweep (resets in
+              other domain's reset changed a live          pops blocked before pointers clear, and      each cycle of a queue transfer)
+              SRAM's address and data between edges.       the incoming pointer passes one stage more.
+S2   high     After a reset of one domain the two copies   Either reset initializes both handshake      bench runs reset_pixel,
+              of the control registers disagreed           halves; a pixel reset clears ENABLE on the   reset_fabric, reset_sweep
+              indefinitely.                                fabric side; the bundle is sent again.
+S3   medium   A source gap inside an active line let the   Bubbles carry the DE of the last accepted    bench run stalls (gaps with the
+              queue drain mid-line.                        beat.                                        queue busy)
+==== ======== ============================================ ============================================ ==================================
+
+2 Checked and holding
+=====================
+
+Macro areas and the 5.19 ns read time, the SRAM tie-offs, the two-entry
+output buffer, the ranges of the gain and of c, the layer directions, the pin
+counts per edge, the frame bus in its channel, the SRAM input hold at both
+corners, the static IR estimate and the planned latency of 10 cycles were
+worked through and held.
