@@ -117,7 +117,8 @@ The following transfers get an ERROR response and change nothing:
 
 * any transfer to an address not listed above;
 * a transfer with ahb_hsize other than 2 (word) or with ahb_haddr[1:0] not zero;
-* a TABLE_DATA write while the queue holds 8 entries (also sets STATUS.OVERFLOW);
+* a TABLE_DATA write while LEVEL is 8, the entry held for its table write
+  included (also sets STATUS.OVERFLOW);
 * a TABLE_DATA write while STATUS.PBUSY is set;
 * a TABLE_DATA write while TABLE_ADDR.SELECT is 7.
 

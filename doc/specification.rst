@@ -326,10 +326,13 @@ short carry over into row 0 of the new frame.
 When a line that ends a zone row r (r = 0 to 10) leaves G1, the zone unit
 writes the eight statistics words of row r, clears the accumulators, and reads
 the eight parameter words of row r + 1 into the knee registers, which feed
-G1 of both lanes. The sequence takes at most 20 cycles, so it needs at least
-24 beats with DE low between the two lines (the required horizontal
-blanking at a zone-row change). Elsewhere one beat with DE low between lines
-is enough.
+G1 of both lanes. The sequence takes 19 cycles, counted from the edge at
+which the beat that ends the line enters G1 to the load of the last knee
+register: one cycle to settle the accumulators, eight statistics writes,
+eight parameter reads and two cycles of read latency. It therefore needs at
+least 24 beats with DE low between the two lines (the required horizontal
+blanking at a zone-row change), which leaves five beats of margin. Elsewhere
+one beat with DE low between lines is enough.
 
 5.4 Frame end and knee update
 -----------------------------
@@ -358,9 +361,11 @@ The sequence uses the KNEE value in force when it starts, even if a frame
 start falls inside it. This maps the zone's largest c, 16383 + peak, to about
 16383. For r below 256
 the floor of the reciprocal makes the slope steeper than h / r. The frame
-sequence takes at most 400 cycles, so a frame needs at least 512 beats with
-DE low between its last active line and the first active line of the next
-frame (the required vertical blanking).
+sequence takes 218 cycles with advance high, counted as for the row change.
+Its reciprocal slots move only with advance, so output stalls lengthen it in
+cycles but not in beats. A frame needs at least 512 beats with DE low between
+its last active line and the first active line of the next frame (the
+required vertical blanking).
 
 5.5 Short blanking
 ------------------
@@ -370,7 +375,8 @@ loses a pixel nor changes its latency, and every sequence runs to its end. The
 reciprocal slots of the frame sequence are then taken only from beats with DE
 low, so the sequence continues in later blanking. A row change or frame end
 that occurs while a sequence is still running is not started: that row's
-statistics are lost and the knee registers keep their content. Pixels that
+statistics stay in the accumulators and add into the next row, and the knee
+registers keep their content. Pixels that
 reach G1 before the knee registers are loaded use the parameters held at the
 time. A vertical blanking counts with the frame that it precedes. Skipped
 sequences leave statistics words of an earlier frame in the zone memory, so
@@ -437,8 +443,9 @@ drain.
 * A degamma entry is written in a cycle with no active beat in D1 (that is,
   in the P0 register).
 * A regamma entry is written in a cycle whose closing edge does not capture an
-  active beat's address: there is no active beat in K2 and, while advance is
-  low, none in M1 either (its entry is then still on A_DOUT).
+  active beat's address: there is no active beat in K2 (held in the K1
+  register, whose address K2 forms) and, while advance is low, none in M1
+  either (its address is in the SRAM and its entry still on A_DOUT).
 
 With pix_out_ready high, the queue drains in horizontal and vertical blanking
 only. An 8-entry queue empties in any horizontal blanking of 8 beats or more.
@@ -514,10 +521,12 @@ tables must be reloaded.
 The fabric side sees the reset through its flush synchronizer. While it is
 seen, and for two hclk cycles after it ends, the fabric side clears its queue
 pointer and pointer synchronizer, refuses every TABLE_DATA write with an ERROR
-response, and shows STATUS.PBUSY. It clears CONTROL.ENABLE, sets the sticky
-STATUS.PRESET, and restarts its half of the handshake with the bundle marked,
-so the pixel side receives the other registers again (with ENABLE clear). The
-AHB slave keeps running, and register reads and writes are answered as usual.
+response, and shows STATUS.PBUSY. When it first sees the reset it clears
+CONTROL.ENABLE once and sets the sticky STATUS.PRESET, and it restarts its
+half of the handshake with the bundle marked, so the pixel side receives the
+other registers again (with ENABLE clear). The AHB slave keeps running.
+Register reads and writes are answered as usual, and a register written
+while PBUSY is set (ENABLE included) is sent with the bundle.
 
 8.3 Reset of the fabric domain alone
 ------------------------------------
@@ -552,8 +561,14 @@ prst_n           100 ns (5 hclk cycles)  fabric flush seen within 3 hclk cycles,
 hresetn          3 hclk cycles (60 ns)   pixel flush seen within 3 pclk cycles, read pointer
                                          cleared at the next edge (29 ns), so the fabric side
                                          leaves reset reading a cleared pointer; margin to 60 ns
-Both together    each its own minimum    the two flushes are independent
+Both together    each its own minimum    see below
 ================ ======================= ========================================================
+
+When hresetn ends while the pixel domain is still in reset, the fabric side's
+first flush sample after its own reset can already show the pixel reset. Its
+write pointer is then still cleared from its own reset, so the flush refuses
+writes but does not clear the pointer again. This keeps the fabric side from
+clearing a pointer that the pixel side has already read.
 
 9 Clock gating and scan
 =======================

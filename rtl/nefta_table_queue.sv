@@ -1,0 +1,259 @@
+// ================================================================
+//  nefta_table_queue.sv  Table write queue across hclk and pclk
+// ================================================================
+
+module nefta_table_queue (
+  // Fabric side
+  input  logic        hclk,
+  input  logic        hresetn,
+  input  logic        scan_en,
+  input  logic        push,
+  input  logic [42:0] push_entry,
+  output logic [3:0]  level,
+  output logic        pixel_busy,
+  output logic        pixel_reset_start,
+
+  // Pixel side
+  input  logic        pclk,
+  input  logic        prst_n,
+  input  logic        pop,
+  input  logic        written,
+  output logic        not_empty,
+  output logic [42:0] head_entry,
+  output logic        fabric_busy
+);
+
+  // ----------------------------------------------------------------
+  //  Pixel reset as seen on hclk
+  // ----------------------------------------------------------------
+
+  // The fabric side leaves its own reset assuming the pixel domain runs,
+  // so a transfer in the first cycle after hresetn is not refused.
+  logic pixel_running;
+  logic pixel_seen_q;
+  logic pixel_held_q;
+  logic pixel_reset;
+
+  nefta_sync #(
+    .STAGES     (2),
+    .RESET_VALUE(1'b1)
+  ) u_pixel_running (
+    .clk  (hclk),
+    .rst_n(hresetn),
+    .d    (prst_n),
+    .q    (pixel_running)
+  );
+
+  assign pixel_reset = ~pixel_running;
+
+  // Busy for two more cycles after the release is seen
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      pixel_seen_q <= 1'b0;
+      pixel_held_q <= 1'b0;
+    end else begin
+      pixel_seen_q <= pixel_reset;
+      pixel_held_q <= pixel_seen_q;
+    end
+  end
+
+  assign pixel_busy        = pixel_reset | pixel_seen_q | pixel_held_q;
+  assign pixel_reset_start = pixel_reset & ~pixel_seen_q;
+
+  // A pixel reset already present at the first sample after hresetn
+  // overlapped the fabric reset, which has cleared the write pointer
+  // itself. Clearing it again could take back entries accepted in the
+  // first cycles, which the pixel side may already have drained, so
+  // such a flush only refuses writes until it ends.
+  logic sample_taken_q;
+  logic sample_valid_q;
+  logic overlap_q;
+  logic pixel_flush;
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      sample_taken_q <= 1'b0;
+      sample_valid_q <= 1'b0;
+      overlap_q      <= 1'b1;
+    end else begin
+      sample_taken_q <= 1'b1;
+      sample_valid_q <= sample_taken_q;
+      overlap_q      <= overlap_q & (~sample_valid_q | pixel_busy);
+    end
+  end
+
+  assign pixel_flush = pixel_busy & ~overlap_q;
+
+  // ----------------------------------------------------------------
+  //  Fabric reset as seen on pclk
+  // ----------------------------------------------------------------
+
+  // The pixel side leaves its own reset with the flush in force, so it
+  // drains nothing until the fabric side is seen running.
+  logic fabric_running;
+  logic fabric_seen_q;
+  logic fabric_held_q;
+  logic fabric_reset;
+
+  nefta_sync #(
+    .STAGES     (2),
+    .RESET_VALUE(1'b0)
+  ) u_fabric_running (
+    .clk  (pclk),
+    .rst_n(prst_n),
+    .d    (hresetn),
+    .q    (fabric_running)
+  );
+
+  assign fabric_reset = ~fabric_running;
+
+  always_ff @(posedge pclk or negedge prst_n) begin
+    if (!prst_n) begin
+      fabric_seen_q <= 1'b0;
+      fabric_held_q <= 1'b0;
+    end else begin
+      fabric_seen_q <= fabric_reset;
+      fabric_held_q <= fabric_seen_q;
+    end
+  end
+
+  assign fabric_busy = fabric_reset | fabric_seen_q | fabric_held_q;
+
+  // ----------------------------------------------------------------
+  //  Write pointer
+  // ----------------------------------------------------------------
+
+  logic [3:0] write_bin_q;
+  logic [3:0] write_gray_q;
+  logic [3:0] write_bin_next;
+
+  assign write_bin_next = write_bin_q + 4'd1;
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      write_bin_q  <= '0;
+      write_gray_q <= '0;
+    end else if (pixel_flush) begin
+      write_bin_q  <= '0;
+      write_gray_q <= '0;
+    end else if (push) begin
+      write_bin_q  <= write_bin_next;
+      write_gray_q <= write_bin_next ^ (write_bin_next >> 1);
+    end
+  end
+
+  // ----------------------------------------------------------------
+  //  Entry storage
+  // ----------------------------------------------------------------
+
+  // Written on hclk and read on pclk only behind the write pointer, so
+  // it needs no reset.
+  logic [7:0][42:0] storage;
+
+  for (genvar i = 0; i < 8; i++) begin : g_entry
+    logic clk_entry;
+
+    nefta_clock_gate u_gate (
+      .clk        (hclk),
+      .enable     (push & (write_bin_q[2:0] == 3'(i))),
+      .test_enable(scan_en),
+      .gated_clk  (clk_entry)
+    );
+
+    logic [42:0] entry_q;
+
+    always_ff @(posedge clk_entry) begin
+      entry_q <= push_entry;
+    end
+
+    assign storage[i] = entry_q;
+  end
+
+  // ----------------------------------------------------------------
+  //  Read pointers
+  // ----------------------------------------------------------------
+
+  // The fetch pointer moves when the head is copied into the write
+  // register, the release pointer when that entry is written into its
+  // table. Only the release pointer crosses, so the level on the fabric
+  // side counts the entry in the write register too.
+  logic [3:0] fetch_bin_q;
+  logic [3:0] fetch_gray_q;
+  logic [3:0] fetch_bin_next;
+  logic [3:0] release_bin_q;
+  logic [3:0] release_bin_next;
+  logic [3:0] release_gray_q;
+
+  assign fetch_bin_next   = fetch_bin_q + 4'd1;
+  assign release_bin_next = release_bin_q + 4'd1;
+
+  always_ff @(posedge pclk or negedge prst_n) begin
+    if (!prst_n) begin
+      fetch_bin_q    <= '0;
+      fetch_gray_q   <= '0;
+      release_bin_q  <= '0;
+      release_gray_q <= '0;
+    end else if (fabric_busy) begin
+      fetch_bin_q    <= '0;
+      fetch_gray_q   <= '0;
+      release_bin_q  <= '0;
+      release_gray_q <= '0;
+    end else begin
+      if (pop) begin
+        fetch_bin_q  <= fetch_bin_next;
+        fetch_gray_q <= fetch_bin_next ^ (fetch_bin_next >> 1);
+      end
+      if (written) begin
+        release_bin_q  <= release_bin_next;
+        release_gray_q <= release_bin_next ^ (release_bin_next >> 1);
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------
+  //  Pointer synchronizers
+  // ----------------------------------------------------------------
+
+  logic [3:0] write_gray_seen;
+  logic [3:0] release_gray_seen;
+
+  for (genvar i = 0; i < 4; i++) begin : g_pointer
+    nefta_sync #(
+      .STAGES     (3),
+      .RESET_VALUE(1'b0)
+    ) u_write_sync (
+      .clk  (pclk),
+      .rst_n(prst_n),
+      .d    (write_gray_q[i]),
+      .q    (write_gray_seen[i])
+    );
+
+    nefta_sync #(
+      .STAGES     (3),
+      .RESET_VALUE(1'b0)
+    ) u_release_sync (
+      .clk  (hclk),
+      .rst_n(hresetn),
+      .d    (release_gray_q[i]),
+      .q    (release_gray_seen[i])
+    );
+  end
+
+  // ----------------------------------------------------------------
+  //  Level and head
+  // ----------------------------------------------------------------
+
+  // A flushed side reads the other pointer as zero. Its own pointer is
+  // zero from the flush's first edge on, so the queue shows empty.
+  logic [3:0] release_bin_seen;
+
+  assign release_bin_seen[3] = release_gray_seen[3];
+  assign release_bin_seen[2] = release_bin_seen[3] ^ release_gray_seen[2];
+  assign release_bin_seen[1] = release_bin_seen[2] ^ release_gray_seen[1];
+  assign release_bin_seen[0] = release_bin_seen[1] ^ release_gray_seen[0];
+
+  assign level      = pixel_flush ? 4'd0 : write_bin_q - release_bin_seen;
+  assign not_empty  = ~fabric_busy & (write_gray_seen != fetch_gray_q);
+  assign head_entry = storage[fetch_bin_q[2:0]];
+
+endmodule
