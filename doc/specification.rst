@@ -91,15 +91,16 @@ routed stage rule: none may keep more than 2.5 ns of setup slack.
 Cycle   Stage Work                                                          Logic
 ======= ===== ============================================================= ========
 0       P0    port registers: pixels, backlight, DE, syncs                  0.3 ns
-1       D1    degamma segment select (two DEGAMMA_POINTS:1 muxes per colour) 2.5 ns
+1       D1    degamma segment select (two N:1 muxes per colour)             2.5 ns
 1       R1    floor, normalize, seed ROM from the raw code, e = m x x0      5.5 ns
 2       D2    degamma interpolation and rounding                            4.0 ns
 2       R2    x1 = x0 x (2 - e), round to the gain, one clone per colour    5.8 ns
-3       G1    c = lin x gain per colour; overflow and overshoot; zone       5.5 ns
-              parameters selected into one register set per colour
-4       K1    (c - knee) x slope, comparison c > knee                       5.5 ns
-5       K2    add knee, round, clip; regamma index and fraction; SRAM       3.8 ns
-              address
+3       G1    c = lin x gain per colour; zone parameters selected into one  5.5 ns
+              register set per colour and lane
+4       K1    (c - knee) x slope kept in carry-save form, comparison        5.5 ns
+              c > knee; overflow and overshoot registered for the zone
+5       K2    final add, add knee, round, clip; regamma index and           3.8 ns
+              fraction; SRAM address
 6       M1    regamma SRAM read, A_DOUT captured at the macro pins          5.2 ns
 7       I1    regamma interpolation, saturated to 4095                      4.5 ns
 8       T1    4 x 4 ordered dither, rotated each frame, saturated to 1023;  2.0 ns
@@ -196,7 +197,8 @@ near b = 264. For example b = 256 gives 32766 and b = 300 gives 27961.
 The seed ROM is indexed from the raw code in parallel with the floor and the
 normalization (one 64-entry table per shift, selected by n), and x0 enters the
 first multiply as its recoded operand. The gain register of each lane is
-cloned once per colour, each clone beside that colour's G1 logic.
+cloned once per colour, each clone beside that colour's G1 logic, and lane 0
+holds a fourth copy for the zone unit.
 
 3.4 Gain multiply
 -----------------

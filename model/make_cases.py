@@ -5,7 +5,6 @@
 
 import math
 import os
-import struct
 import sys
 
 import numpy as np
@@ -14,7 +13,7 @@ import nefta_model as model
 
 ROOT     = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES    = os.path.join(ROOT, "tests", "cases")
-FIXTURES = os.path.join(ROOT, "tests", "fixtures")
+FIXTURES = "tests/fixtures"
 
 # ----------------------------------------------------------------
 #  Frame format
@@ -64,7 +63,7 @@ class Case:
     def emit(self, text, cycles):
         try:
             self.results.extend(self.block.command(text))
-        except (model.RuleError, model.ResponseError) as error:
+        except (model.RuleError, model.ResponseError, model.ImageError) as error:
             raise SystemExit(f"{self.name}, stim line {len(self.lines) + 2}: {error}")
         self.lines.append(text)
         self.cycles += cycles
@@ -75,6 +74,13 @@ class Case:
     def beat(self, control, words=(0, 0), backlights=(0, 0)):
         self.beats += 1
         self.emit(f"B {control:x} {words[0]:08x} {words[1]:08x} {backlights[0]:03x} {backlights[1]:03x}", 1)
+
+    def open_image(self, path):
+        self.emit(f"M {path}", 0)
+
+    def image_beat(self, control, backlights):
+        self.beats += 1
+        self.emit(f"D {control:x} {backlights[0]:03x} {backlights[1]:03x}", 1)
 
     def write(self, address, data, refused=False):
         if self.block.write_refused(address) != refused:
@@ -273,6 +279,7 @@ class Frame:
         self.back_beats = BACK_BEATS
         self.front_beats = FRONT_BEATS
         self.noise = None
+        self.image = None
 
     def words(self, line, pair):
         return tuple(model.pack_pixel(tuple(int(v) for v in self.codes[line, 2 * pair + lane]))
@@ -373,10 +380,15 @@ def play(case, frame, hook=None):
     def offer(region, line, index, control, words=(0, 0), backlights=(0, 0)):
         if hook:
             hook(region, line, index)
-        case.beat(control, words, backlights)
+        if region == "active" and frame.image:
+            case.image_beat(control, backlights)
+        else:
+            case.beat(control, words, backlights)
 
     case.frames += 1
     case.comment(f"frame {case.frames}")
+    if frame.image:
+        case.open_image(frame.image)
     for index in range(frame.vsync_beats):
         offer("vsync", None, index, blank_control(index, True), *blank_data(frame))
     for index in range(frame.back_beats):
@@ -398,45 +410,19 @@ WORKLOAD_CROPS = ("astronaut_helmet", "coffee_table", "rocket_lights",
                   "astronaut_hair", "coffee_rim", "chelsea_eye")
 
 
-def read_bmp(path):
-    with open(path, "rb") as image:
-        data = image.read()
-    if data[:2] != b"BM":
-        raise SystemExit(f"{path}: not a BMP file")
-    offset = struct.unpack_from("<I", data, 10)[0]
-    width, height = struct.unpack_from("<ii", data, 18)
-    bits, compression = struct.unpack_from("<HI", data, 28)
-    if bits != 24 or compression != 0:
-        raise SystemExit(f"{path}: {bits} bits, compression {compression}; 24-bit BMP expected")
-    row_bytes = (3 * width + 3) & ~3
-    rows = []
-    for row in range(abs(height)):
-        base = offset + row * row_bytes
-        rows.append([(data[base + 3 * x + 2], data[base + 3 * x + 1], data[base + 3 * x])
-                     for x in range(width)])
-
-    # A positive height stores the bottom row first
-    if height > 0:
-        rows.reverse()
-    return rows
-
-
-def widen(sample):
-    return sample * 4 + sample // 64
-
-
 def workload():
     case = Case("workload")
     start(case)
     case.comment("sustained frames")
     for number, name in enumerate(WORKLOAD_CROPS):
-        rows = read_bmp(os.path.join(FIXTURES, name + ".bmp"))
+        path = f"{FIXTURES}/{name}.bmp"
+        rows = model.read_bmp(os.path.join(ROOT, path))
         if len(rows) != LINES or len(rows[0]) != COLUMNS:
             raise SystemExit(f"{name}: {len(rows[0])} x {len(rows)}, {COLUMNS} x {LINES} expected")
+
+        # The pixels stay in the file, which the testbench reads itself
         frame = Frame(backlight=smooth_backlight(number))
-        for line in range(LINES):
-            for column in range(COLUMNS):
-                frame.codes[line, column] = [widen(sample) for sample in rows[line][column]]
+        frame.image = path
         play(case, frame)
     return case
 
@@ -508,7 +494,8 @@ def tables():
     # Blanking loads: a new lane 1 blue curve and one degamma point
     case.comment("blanking table writes")
     case.load_table(select_of(1, 2), 0, regamma_curve(1.8))
-    case.load_table(model.SELECT_DEGAMMA, 16, [DEGAMMA[16] + 300])
+    middle = model.DEGAMMA_POINTS // 2
+    case.load_table(model.SELECT_DEGAMMA, middle, [DEGAMMA[middle] + 300])
     curve = Curve(case.block.pixel.degamma_points)
 
     # Lane 0 green entries 40 to 48 cover y = 160 to 195
@@ -559,10 +546,10 @@ def tables():
     case.read(model.ADDRESS_STATUS, 0)
     curve = Curve(case.block.pixel.degamma_points)
 
-    # Regions that show point 0, entries 40 to 48, entry 180 and point 32
+    # Regions that show point 0, entries 40 to 48, entry 180 and the last point
     third = generated_frame(random, 2)
     first = model.regamma_entry_start(SPARE_ENTRY)
-    fill(third, random, curve, slice(0, 6), slice(None), 0, 40)
+    fill(third, random, curve, slice(0, 6), slice(None), 0, 40, 3000, 4095)
     fill(third, random, curve, slice(6, 16), slice(0, 48, 2), 150, 200, 3500, 4095)
     fill(third, random, curve, slice(16, 18), slice(None), first, first + model.regamma_entry_width(SPARE_ENTRY) - 1)
     third.codes[18:20] = random.integers(992, 1024, size=(2, COLUMNS, 3))
@@ -831,14 +818,14 @@ def reset_fabric():
     restore_registers(case)
     play(case, generated_frame(random, 2))
 
-    # Fourth frame reads lane 0 red 150, lane 1 green 200 and point 20
+    # Fourth frame reads lane 0 red 150, lane 1 green 200 and the point at code 640
     fourth = generated_frame(random, 3)
     fill(fourth, random, curve, slice(None), slice(24, 36, 2), 1728, 1759)
     fill(fourth, random, curve, slice(None), slice(37, 48, 2), 5120, 5247)
     fourth.codes[:, 48:60, 2] = random.integers(640, 672, size=(LINES, 12))
     red = (select_of(0, 0), 150)
     green = (select_of(1, 1), 200)
-    point = (model.SELECT_DEGAMMA, 20)
+    point = (model.SELECT_DEGAMMA, 640 // model.degamma_segment_width(model.DEGAMMA_POINTS))
 
     def stale(entry, offset):
         word = case.entry_word(*entry)

@@ -3,15 +3,19 @@
 #  nefta_model.py  Bit-exact reference model of nefta_pcu
 # ================================================================
 
+import os
+import struct
 import sys
 from collections import namedtuple
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 # ----------------------------------------------------------------
 #  Figures
 # ----------------------------------------------------------------
 
 FULL_SCALE      = 16383
-DEGAMMA_POINTS  = 33
+DEGAMMA_POINTS  = 17
 LATENCY         = 10
 QUEUE_DEPTH     = 8
 ZONE_COLUMNS    = 8
@@ -54,6 +58,10 @@ class RuleError(Exception):
 
 
 class ResponseError(Exception):
+    pass
+
+
+class ImageError(Exception):
     pass
 
 
@@ -278,6 +286,10 @@ def pack_pixel(colours):
     return (red << 20) | (green << 10) | blue
 
 
+def widen(sample):
+    return 4 * sample + sample // 64
+
+
 def compensate(c, knee, slope, tables, column, line, phase):
     outputs = []
     for colour in range(3):
@@ -285,6 +297,47 @@ def compensate(c, knee, slope, tables, column, line, phase):
         v = regamma(y, tables[colour])
         outputs.append(dither(v, column, line, phase))
     return tuple(outputs)
+
+
+# ----------------------------------------------------------------
+#  Bitmaps
+# ----------------------------------------------------------------
+
+def read_bmp(path):
+    with open(path, "rb") as image:
+        data = image.read()
+    if len(data) < 54 or data[:2] != b"BM":
+        raise ImageError(f"{path}: no BM signature")
+    offset = struct.unpack_from("<I", data, 10)[0]
+    header_size, width, height = struct.unpack_from("<Iii", data, 14)
+    bits, compression = struct.unpack_from("<HI", data, 28)
+    if header_size < 40:
+        raise ImageError(f"{path}: information header of {header_size} bytes, 40 or more expected")
+    if bits != 24 or compression != 0:
+        raise ImageError(f"{path}: {bits} bits per pixel, compression {compression}; "
+                         "24 bits without compression expected")
+    if width <= 0 or height == 0:
+        raise ImageError(f"{path}: {width} x {height} pixels")
+    row_bytes = (3 * width + 3) & ~3
+    if offset < 54 or offset + row_bytes * abs(height) > len(data):
+        raise ImageError(f"{path}: pixel data at byte {offset} runs past the end of the file "
+                         f"({len(data)} bytes)")
+
+    # Each row is blue, green, red per pixel, padded to four bytes
+    rows = []
+    for row in range(abs(height)):
+        base = offset + row * row_bytes
+        rows.append([(data[base + 3 * x + 2], data[base + 3 * x + 1], data[base + 3 * x])
+                     for x in range(width)])
+
+    # A positive height stores the bottom row first
+    if height > 0:
+        rows.reverse()
+    return rows
+
+
+def bitmap_words(rows):
+    return [pack_pixel(tuple(widen(sample) for sample in pixel)) for row in rows for pixel in row]
 
 
 # ----------------------------------------------------------------
@@ -437,8 +490,7 @@ class PixelDomain:
             self.line = 0
 
     def frame_start(self):
-        if not self.accumulators_empty():
-            raise RuleError("frame start with statistics in the accumulators")
+        # Counts of a row cut short carry over into row 0
         self.line = 0
         self.pair = 0
         self.phase = (self.phase + 1) % 4
@@ -535,6 +587,9 @@ class Block:
         self.bundle_unsent = False
         self.bundle_before_frame = False
         self.last_command = None
+        self.image = None
+        self.image_path = None
+        self.image_position = 0
 
     def reset_fabric_registers(self):
         self.control = RESET_CONTROL
@@ -543,6 +598,7 @@ class Block:
         self.knee = RESET_KNEE
         self.table_select = 0
         self.table_index = 0
+        self.index_known = True
         self.overflow = 0
         self.preset = 0
 
@@ -578,7 +634,8 @@ class Block:
         if address == ADDRESS_KNEE:
             return self.knee, 0xFFFFFFFF
         if address == ADDRESS_TABLE_ADDR:
-            return self.table_index | (self.table_select << 8), 0xFFFFFFFF
+            mask = 0xFFFFFFFF if self.index_known else 0xFFFFFF00
+            return (self.table_index | (self.table_select << 8)) & mask, mask
         if address == ADDRESS_TABLE_DATA:
             return 0, 0xFFFFFFFF
 
@@ -628,11 +685,14 @@ class Block:
         elif address == ADDRESS_TABLE_ADDR:
             self.table_index = data & 0xFF
             self.table_select = (data >> 8) & 7
+            self.index_known = True
         elif address == ADDRESS_TABLE_DATA:
             self.queue_entry(data, background)
         return True
 
     def queue_entry(self, data, background):
+        if not self.index_known:
+            raise RuleError("table write while TABLE_ADDR.INDEX depends on timing")
         if background:
             self.background_since_wait += 1
             self.background_outstanding = True
@@ -708,13 +768,28 @@ class Block:
         self.background_outstanding = False
         self.background_since_wait = 0
 
+    # An entry that may or may not drain before a reset is allowed only when it
+    # rewrites the value its table entry holds, so the outcome is the same
+    # either way. A background write still on the bus is taken, refused while
+    # PBUSY is set, or abandoned by the fabric reset, and counts as done.
+    def settle_at_reset(self, kind):
+        if self.blocked and not self.background_outstanding:
+            return
+        for entry in self.pending:
+            if self.pixel.entry_changes(entry.select, entry.index, entry.data):
+                raise RuleError(f"{kind} reset with a table entry that may or may not have "
+                                "drained and changes its value")
+        self.background_outstanding = False
+        self.background_since_wait = 0
+
     def pixel_reset(self, nanoseconds):
         if nanoseconds < 100:
             raise RuleError("pixel reset shorter than its minimum of 100 ns")
-        if self.pending and not self.blocked:
-            raise RuleError("pixel reset with table entries that may or may not have drained")
-        if self.background_outstanding:
-            raise RuleError("pixel reset with background writes outstanding")
+
+        # A refused background TABLE_DATA write leaves INDEX where it was
+        if self.background_since_wait:
+            self.index_known = False
+        self.settle_at_reset("pixel")
         self.pixel.reset()
         self.pending = []
         self.unsettled = False
@@ -731,10 +806,7 @@ class Block:
     def fabric_reset(self, nanoseconds):
         if nanoseconds < 60:
             raise RuleError("fabric reset shorter than its minimum of 60 ns")
-        if self.pending and not self.blocked:
-            raise RuleError("fabric reset with table entries that may or may not have drained")
-        if self.background_outstanding:
-            raise RuleError("fabric reset with background writes outstanding")
+        self.settle_at_reset("fabric")
         self.reset_fabric_registers()
         self.preset_known = True
         self.pending = []
@@ -748,6 +820,41 @@ class Block:
     #  Stimulus lines
     # ------------------------------------------------------------
 
+    # Stimulus commands, one a line, numbers in hex unless marked:
+    #
+    #   B c d0 d1 b0 b1   beat with control {vsync, hsync, de}, pixels and backlights
+    #   M path            open a 24-bit BMP, relative to the project root
+    #   D c b0 b1         beat whose pixels are the next two of the open bitmap
+    #   W a d / E a d     register write answered OKAY / ERROR
+    #   C a d             background write, not waited for
+    #   R a d m / F a     read compared under mask m / read answered ERROR
+    #   G                 wait for the background writes
+    #   Q                 quiesce: stream drained, queue empty, bundle sent
+    #   I n               n idle pclk cycles (decimal)
+    #   P n / H n         pixel / fabric reset of n ns (decimal)
+    #
+    # D takes bitmap pixels in display order, top row first and left to right,
+    # widens each sample as p10 = 4 p8 + p8 / 64 (integer division) and packs
+    # them as {R, G, B}.
+
+    def open_image(self, path):
+        try:
+            rows = read_bmp(os.path.join(ROOT, path))
+        except OSError as error:
+            raise ImageError(f"{path}: {error.strerror}") from None
+        self.image = bitmap_words(rows)
+        self.image_path = path
+        self.image_position = 0
+
+    def image_words(self):
+        if self.image is None:
+            raise ImageError("D line with no bitmap open")
+        if self.image_position + 2 > len(self.image):
+            raise ImageError(f"{self.image_path}: D line past the last of its {len(self.image)} pixels")
+        words = tuple(self.image[self.image_position:self.image_position + 2])
+        self.image_position += 2
+        return words
+
     def command(self, text):
         fields = text.split()
         if not fields or fields[0].startswith("#"):
@@ -756,10 +863,21 @@ class Block:
         arguments = fields[1:]
         expect = []
 
-        if name == "B":
+        # M takes no time and is not the last command before a reset
+        if name == "M":
+            if len(arguments) != 1:
+                raise ImageError(f"{text.strip()}: one path expected")
+            self.open_image(arguments[0])
+            return expect
+
+        if name in ("B", "D"):
             control = int(arguments[0], 16)
-            words = (int(arguments[1], 16), int(arguments[2], 16))
-            backlights = (int(arguments[3], 16), int(arguments[4], 16))
+            if name == "B":
+                words = (int(arguments[1], 16), int(arguments[2], 16))
+                backlights = (int(arguments[3], 16), int(arguments[4], 16))
+            else:
+                words = self.image_words()
+                backlights = (int(arguments[1], 16), int(arguments[2], 16))
             word0, word1, uncertain = self.beat(control, words, backlights)
             expect.append((f"{control:x} {word0:08x} {word1:08x}", uncertain))
         elif name in ("W", "E", "C"):
@@ -824,7 +942,7 @@ def run_stim(lines, points=DEGAMMA_POINTS):
     for number, text in enumerate(lines, 1):
         try:
             results.extend(block.command(text))
-        except (RuleError, ResponseError) as error:
+        except (RuleError, ResponseError, ImageError) as error:
             raise type(error)(f"line {number}: {error}") from None
     return format_expect(results)
 
@@ -834,7 +952,11 @@ def main(arguments):
         print("usage: nefta_model.py CASE.stim [CASE.expect]", file=sys.stderr)
         return 2
     with open(arguments[0]) as stim:
-        expect = run_stim(stim.read().splitlines())
+        try:
+            expect = run_stim(stim.read().splitlines())
+        except (RuleError, ResponseError, ImageError) as error:
+            print(f"{arguments[0]}: {error}", file=sys.stderr)
+            return 1
     if len(arguments) == 1:
         print("\n".join(expect))
         return 0

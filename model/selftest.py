@@ -67,8 +67,8 @@ def main():
     check("regamma index of 127", (31, 3), (127 >> 2, 127 & 3), model.regamma_index(127))
     check("neutral clip of c = 20000", 16383, min(20000, 16383),
           model.soft_clip(20000, model.NEUTRAL_KNEE, model.NEUTRAL_SLOPE))
-    check("degamma ramp at code 1000", 16000, 16 * 1000,
-          model.degamma(1000, model.degamma_ramp()))
+    check("degamma ramp at code 900", 14400, 16 * 900,
+          model.degamma(900, model.degamma_ramp()))
     check("gain multiply 16383 x 2048", 16383, (16383 * 2048 + 1024) >> 11,
           model.gain_multiply(16383, model.gain(4095)))
 

@@ -3,7 +3,7 @@
 // ================================================================
 
 module nefta_pcu #(
-  parameter int DEGAMMA_POINTS = 33
+  parameter int DEGAMMA_POINTS = 17
 ) (
   // West: pixel clock, reset, pixels and backlight in
   input  logic         pclk,
