@@ -88,6 +88,20 @@ module nefta_table_queue (
   //  Fabric reset as seen on pclk
   // ----------------------------------------------------------------
 
+  // The crossing starts at an hclk register rather than at the hresetn
+  // port, so its path is bounded like the other crossings and not by the
+  // port's AHB input budget. The register falls with hresetn at once and
+  // rises one hclk cycle after it.
+  logic fabric_up_q;
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      fabric_up_q <= 1'b0;
+    end else begin
+      fabric_up_q <= 1'b1;
+    end
+  end
+
   // The pixel side leaves its own reset with the flush in force, so it
   // drains nothing until the fabric side is seen running.
   logic fabric_running;
@@ -101,7 +115,7 @@ module nefta_table_queue (
   ) u_fabric_running (
     .clk  (pclk),
     .rst_n(prst_n),
-    .d    (hresetn),
+    .d    (fabric_up_q),
     .q    (fabric_running)
   );
 

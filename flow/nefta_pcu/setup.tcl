@@ -1,0 +1,99 @@
+# ================================================================
+#  setup.tcl  Block settings of nefta_pcu
+# ================================================================
+
+set design       nefta_pcu
+set build_dir    [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set report_dir   $build_dir/reports
+set threads      8
+set seed         42
+
+# ----------------------------------------------------------------
+#  Kit views
+# ----------------------------------------------------------------
+
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+set tech_lef     $platform_dir/lef/sg13g2_tech.lef
+set cell_lef     $platform_dir/lef/sg13g2_stdcell.lef
+set rc_script    $platform_dir/setRC.tcl
+set track_script $platform_dir/make_tracks.tcl
+
+set sram_masters {
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+}
+
+# Corner, cell Liberty, suffix of the SRAM Liberty
+set corners {
+  slow {sg13g2_stdcell_slow_1p08V_125C.lib slow_1p08V_125C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C.lib fast_1p32V_m55C}
+}
+
+set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# ----------------------------------------------------------------
+#  Sources and constraints
+# ----------------------------------------------------------------
+
+set rtl_files [expr {[info exists ::env(RTL_FILES)] ? $::env(RTL_FILES) : [lsort [glob -nocomplain rtl/*.sv]]}]
+set top_params {DEGAMMA_POINTS 17}
+
+set sdc_func  constraints/nefta_pcu_func.sdc
+set sdc_shift constraints/nefta_pcu_shift.sdc
+
+# ----------------------------------------------------------------
+#  Synthesis
+# ----------------------------------------------------------------
+
+set abc_script     $::env(FLOW_HOME)/scripts/abc_area.script
+set abc_period_ps  7270
+set abc_driver     sg13g2_buf_4
+set abc_load_ff    6
+set adder_map      $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+set tie_high       {sg13g2_tiehi L_HI}
+set tie_low        {sg13g2_tielo L_LO}
+set pass_buffer    {sg13g2_buf_1 A X}
+
+# ----------------------------------------------------------------
+#  Floorplan
+# ----------------------------------------------------------------
+
+set utilization    0.53
+set aspect_ratio   1.5
+set core_margin    10.0
+set channel_width  100.0
+set west_strip_min 300.0
+set sram_gap       10.0
+set sram_halo      5.0
+
+# Area grown after synthesis, besides the scan flops
+set tree_repair_growth 0.18
+
+set site        CoreSite
+set io_ver      Metal2
+set io_hor      Metal3
+set signal_min  Metal1
+set signal_max  Metal5
+
+# ----------------------------------------------------------------
+#  Scan
+# ----------------------------------------------------------------
+
+set scan_chains 8
+set scan_hclk_chain 7
+set scan_cells {
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+# ----------------------------------------------------------------
+#  Placement and repair
+# ----------------------------------------------------------------
+
+set place_density    0.62
+set setup_margin     0.05
+set max_buffer_share 20

@@ -1,0 +1,172 @@
+# ================================================================
+#  stage_table.tcl  Reciprocal, gain and knee stage slack table
+# ================================================================
+
+source flow/lib/common.tcl
+
+set database $::env(STAGE_DB)
+set output   $::env(STAGE_TABLE)
+set corner   slow
+set ceiling  2.5
+
+read_views
+read_db $database
+read_sdc $sdc_func
+source $rc_script
+if {[info exists ::env(STAGE_SPEF)]} {
+  read_spef -corner $corner $::env(STAGE_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------
+#  Stage endpoints
+# ----------------------------------------------------------------
+
+# Registers that close each stage, by lane-relative instance pattern
+set stages {
+  R1 {u_reciprocal.first_product_q* u_reciprocal.seed_q* u_reciprocal.shift_q*}
+  R2 {u_reciprocal.gain_r_q* u_reciprocal.gain_g_q* u_reciprocal.gain_b_q* u_reciprocal.gain_zone_q*}
+  G1 {u_gain_?.compensated_q* u_gain_?.knee_q* u_gain_?.slope_q*}
+  K1 {u_knee_?.sum_q* u_knee_?.carry_q* u_knee_?.above_q* u_knee_?.base_q*}
+  K2 {u_regamma_?.fraction_k2_q* u_regamma_?.code_k2_q*}
+}
+
+# Data pins of the registers, or the SRAM address and control pins for K2
+proc stage_pins {lane patterns} {
+  set pins {}
+  foreach pattern $patterns {
+    foreach cell [get_cells -quiet $lane.$pattern] {
+      foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+        if {[get_property $pin is_clock]} continue
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+proc worst_to {pins} {
+  global corner
+  set worst ""
+  foreach path_end [find_timing_paths -to $pins -path_delay max -scenes $corner -group_path_count 1] {
+    set slack [sta::time_sta_ui [$path_end slack]]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc worst_from {cells} {
+  global corner
+  set worst ""
+  foreach path_end [find_timing_paths -from $cells -path_delay max -scenes $corner -group_path_count 1] {
+    set slack [sta::time_sta_ui [$path_end slack]]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+set rows {}
+set faults {}
+foreach lane {u_lane0 u_lane1} {
+  foreach {stage patterns} $stages {
+    set pins [stage_pins $lane $patterns]
+    if {$stage eq "K2"} {
+      foreach colour {r g b} {
+        foreach macro [get_cells -quiet $lane.u_regamma_$colour.*u_macro] {
+          foreach pin [get_pins -quiet -of_objects $macro -filter "direction == input"] {
+            if {[regexp {/A_(ADDR|MEN|REN|WEN)} [get_full_name $pin]]} {
+              lappend pins $pin
+            }
+          }
+        }
+      }
+    }
+    if {![llength $pins]} {
+      lappend faults "$lane $stage: no endpoint matches $patterns"
+      continue
+    }
+    set slack [worst_to $pins]
+    if {$slack eq ""} {
+      lappend faults "$lane $stage: no timed path ends at its [llength $pins] pins"
+      continue
+    }
+    set verdict ok
+    if {$slack > $ceiling} {
+      set verdict "over $ceiling ns"
+      lappend faults "$lane $stage keeps $slack ns of slack"
+    } elseif {$slack < 0} {
+      set verdict negative
+    }
+    lappend rows [list $lane $stage [llength $pins] $slack $verdict]
+  }
+}
+
+# ----------------------------------------------------------------
+#  Cloned registers
+# ----------------------------------------------------------------
+
+set clones {
+  {u_reciprocal.gain_r_q} {u_reciprocal.gain_g_q} {u_reciprocal.gain_b_q} {u_reciprocal.gain_zone_q}
+  {u_gain_r.knee_q} {u_gain_g.knee_q} {u_gain_b.knee_q}
+  {u_gain_r.slope_q} {u_gain_g.slope_q} {u_gain_b.slope_q}
+}
+
+set clone_rows {}
+foreach lane {u_lane0 u_lane1} {
+  foreach clone $clones {
+    set cells [get_cells -quiet $lane.$clone*]
+    if {![llength $cells]} {
+      if {$lane eq "u_lane1" && $clone eq "u_reciprocal.gain_zone_q"} continue
+      lappend faults "$lane.$clone: no register matches"
+      continue
+    }
+    set fanout 0
+    foreach cell $cells {
+      foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {![llength $net]} continue
+        set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        if {$loads > $fanout} {
+          set fanout $loads
+        }
+      }
+    }
+    set slack [worst_from $cells]
+    lappend clone_rows [list $lane.$clone [llength $cells] $fanout $slack]
+  }
+}
+
+# ----------------------------------------------------------------
+#  Table
+# ----------------------------------------------------------------
+
+set channel [open $output w]
+puts $channel "database $database, corner $corner, parasitics [expr {[info exists ::env(STAGE_SPEF)] ? $::env(STAGE_SPEF) : {estimated from placement}}]"
+puts $channel ""
+puts $channel [format "%-8s %-6s %6s %10s  %s" lane stage pins "slack ns" verdict]
+foreach row $rows {
+  lassign $row lane stage pins slack verdict
+  puts $channel [format "%-8s %-6s %6d %10.3f  %s" $lane $stage $pins $slack $verdict]
+}
+puts $channel ""
+puts $channel [format "%-34s %5s %7s %10s" "cloned register" bits fanout "slack ns"]
+foreach row $clone_rows {
+  lassign $row name bits fanout slack
+  puts $channel [format "%-34s %5d %7d %10s" $name $bits $fanout [expr {$slack eq "" ? "untimed" : [format %.3f $slack]}]]
+}
+foreach fault $faults {
+  puts $channel "FAIL $fault"
+}
+close $channel
+
+puts [exec cat $output]
+if {[llength $faults]} {
+  puts "stage table: [llength $faults] faults"
+  exit 1
+}
+puts "stage table: every stage within $ceiling ns of slack"
