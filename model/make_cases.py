@@ -742,6 +742,12 @@ def reset_pixel():
 
     play(case, generated_frame(random, 0))
 
+    # End points off the ramp, so a point that the reset leaves alone shows
+    last = model.DEGAMMA_POINTS - 1
+    case.comment("degamma end points off their reset values")
+    case.load_table(model.SELECT_DEGAMMA, 0, [DEGAMMA[0] + 400])
+    case.load_table(model.SELECT_DEGAMMA, last, [DEGAMMA[last] - 1500])
+
     # Minimum length inside an active line; the rest of the frame is bypassed
     second = generated_frame(random, 1)
     clamp_overflow(second, ramp, slice(10, None))
@@ -756,8 +762,15 @@ def reset_pixel():
     load_regamma(case)
     case.set_enable(1)
 
-    # Degamma points left at their reset ramp for one frame
-    play(case, generated_frame(random, 2))
+    # Degamma points left at their reset ramp for one frame, with codes in
+    # the first and last segment
+    width = model.degamma_segment_width(model.DEGAMMA_POINTS)
+    third = generated_frame(random, 2)
+    third.codes[0:4] = random.integers(0, width, size=(4, COLUMNS, 3))
+    third.codes[20:24] = random.integers(1024 - width, 1024, size=(4, COLUMNS, 3))
+    third.backlight[20:24] = random.integers(3900, 4096, size=(4, COLUMNS))
+    clamp_overflow(third, ramp, slice(20, 24))
+    play(case, third)
     load_degamma(case)
 
     fourth = generated_frame(random, 3)

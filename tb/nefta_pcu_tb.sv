@@ -1355,6 +1355,33 @@ module nefta_pcu_tb;
     ahb_run(transfers);
   endtask
 
+  // The STATUS read follows each write at once, from an idle handshake. Its
+  // data phase comes before the request rises, and only the mark can set
+  // SYNC_BUSY there.
+  task automatic protocol_sync_busy();
+    logic [11:0] bundle_registers [3] = '{REG_CONTROL, REG_ZONE, REG_KNEE};
+    logic [31:0] bundle_values    [3] = '{32'h0, ZONE_RESET, KNEE_RESET};
+    transfer_t   transfers [$];
+
+    step("SYNC_BUSY right after a bundle write");
+    foreach (bundle_registers[index]) begin
+      poll_status(STATUS_SYNC_BUSY, '0, 50, "SYNC_BUSY to clear");
+      transfers = {};
+      transfers.push_back(word_write(bundle_registers[index], bundle_values[index], RESP_OKAY));
+      transfers.push_back(word_read (REG_STATUS, STATUS_SYNC_BUSY, STATUS_SYNC_BUSY, RESP_OKAY));
+      ahb_run(transfers);
+    end
+    poll_status(STATUS_SYNC_BUSY, '0, 50, "SYNC_BUSY to clear");
+
+    step("SYNC_BUSY after other writes");
+    transfers = {};
+    transfers.push_back(word_write(REG_TABLE_ADDR, '0, RESP_OKAY));
+    transfers.push_back(word_read (REG_STATUS,     '0, STATUS_SYNC_BUSY, RESP_OKAY));
+    transfers.push_back(word_write(REG_STATUS,     '0, RESP_OKAY));
+    transfers.push_back(word_read (REG_STATUS,     '0, STATUS_SYNC_BUSY, RESP_OKAY));
+    ahb_run(transfers);
+  endtask
+
   task automatic protocol_errors();
     transfer_t   transfers [$];
     logic [11:0] unmapped [11] = '{12'h018, 12'h01C, 12'h028, 12'h02C, 12'h030, 12'h040, 12'h108,
@@ -1533,6 +1560,20 @@ module nefta_pcu_tb;
                                    STATUS_OVERFLOW | STATUS_LEVEL, RESP_OKAY));
     ahb_run(transfers);
 
+    // 0x064 and 0x824 share their low six bits with TABLE_DATA but are not
+    // listed, and must not set OVERFLOW on a full queue
+    step("malformed and unlisted writes to a full queue");
+    transfers = {};
+    transfers.push_back(word_write(12'h064,            32'h0000_3F01, RESP_ERROR));
+    transfers.push_back(word_write(12'h824,            32'h0000_3F02, RESP_ERROR));
+    transfers.push_back(word_write(REG_TABLE_DATA + 2, 32'h0000_3F03, RESP_ERROR));
+    transfers.push_back(make_transfer(HTRANS_NONSEQ, 1'b1, REG_TABLE_DATA, 1'b1, 3'd1, 32'h0000_3F04,
+                                      RESP_ERROR, '0, '0));
+    transfers.push_back(word_read (REG_STATUS,     QUEUE_DEPTH,
+                                   STATUS_OVERFLOW | STATUS_LEVEL, RESP_OKAY));
+    transfers.push_back(word_read (REG_TABLE_ADDR, 32'h200 + taken, '1, RESP_OKAY));
+    ahb_run(transfers);
+
     step("queue drain after the line");
     generated_line(20, 40);
     poll_status(STATUS_LEVEL, '0, 50, "the queue to drain after the line");
@@ -1556,8 +1597,9 @@ module nefta_pcu_tb;
     hclk_cycles(6);
 
     transfers = {};
-    transfers.push_back(word_read (REG_STATUS,     STATUS_PBUSY | STATUS_PRESET,
-                                   STATUS_PBUSY | STATUS_PRESET | STATUS_LEVEL | STATUS_OVERFLOW, RESP_OKAY));
+    transfers.push_back(word_read (REG_STATUS,     STATUS_PBUSY | STATUS_PRESET | STATUS_SYNC_BUSY,
+                                   STATUS_PBUSY | STATUS_PRESET | STATUS_SYNC_BUSY | STATUS_LEVEL
+                                   | STATUS_OVERFLOW, RESP_OKAY));
     transfers.push_back(word_write(REG_TABLE_DATA, 32'h0000_4004, RESP_ERROR));
     transfers.push_back(word_read (REG_TABLE_ADDR, 32'h300, '1, RESP_OKAY));
     transfers.push_back(word_read (REG_CONTROL,    '0,      '1, RESP_OKAY));
@@ -1565,8 +1607,13 @@ module nefta_pcu_tb;
     transfers.push_back(word_read (REG_KNEE,       32'h1234, '1, RESP_OKAY));
     transfers.push_back(word_write(REG_KNEE,       KNEE_RESET, RESP_OKAY));
     transfers.push_back(word_read (REG_KNEE,       KNEE_RESET, '1, RESP_OKAY));
+    transfers.push_back(word_read (REG_STATUS,     STATUS_PBUSY | STATUS_SYNC_BUSY,
+                                   STATUS_PBUSY | STATUS_SYNC_BUSY, RESP_OKAY));
     ahb_run(transfers);
     hclk_cycles(8);
+
+    // The bundle stays marked with no request while PBUSY is set
+    expect_read(REG_STATUS, STATUS_PBUSY | STATUS_SYNC_BUSY, STATUS_PBUSY | STATUS_SYNC_BUSY);
     prst_n = 1'b1;
 
     // The first beat waits at the port while the fabric side is checked
@@ -1611,6 +1658,7 @@ module nefta_pcu_tb;
     wait_pixel_ready();
     generated_line(0, 16);
     protocol_read_write();
+    protocol_sync_busy();
     protocol_errors();
     protocol_idle_busy();
     protocol_table_index();
