@@ -447,7 +447,6 @@ module nefta_zone (
   logic [13:0] headroom;
   logic [17:0] range;
   logic [2:0]  range_shift;
-  logic [18:0] range_rounded;
   logic [11:0] operand;
 
   assign headroom = ~knee_seq_q;
@@ -471,9 +470,23 @@ module nefta_zone (
     end
   end
 
-  assign range_rounded = (range_shift == 3'd0) ? {1'b0, range}
-                       : ({1'b0, range} + (19'd1 << (range_shift - 3'd1))) >> range_shift;
-  assign operand       = (range_rounded > 19'd4095) ? 12'd4095 : range_rounded[11:0];
+  // One rounded candidate per shift, so that the rounding adds run beside
+  // the leading-one search instead of after it. The chosen candidate is at
+  // most 4096, which bit 12 flags for saturation.
+  logic [6:0][12:0] candidate;
+  logic [12:0]      chosen;
+
+  assign candidate[0] = range[12:0];
+
+  for (genvar shift = 1; shift <= 6; shift++) begin : g_candidate
+    logic [18:0] rounded;
+
+    assign rounded          = ({1'b0, range} + 19'(1 << (shift - 1))) >> shift;
+    assign candidate[shift]  = rounded[12:0];
+  end
+
+  assign chosen  = candidate[range_shift];
+  assign operand = chosen[12] ? 12'd4095 : chosen[11:0];
 
   // Stats word in read_q, then the operand waiting for a slot
   logic        stats_valid_q;
