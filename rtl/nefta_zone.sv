@@ -450,7 +450,13 @@ module nefta_zone (
   logic [11:0] operand;
 
   assign headroom = ~knee_seq_q;
-  assign range    = {4'd0, headroom} + read_q[17:0];
+
+  // r = h + peak is registered first, so that the shift and rounding of
+  // the next cycle do not follow the add through the stats word
+  logic [17:0] range_q;
+  logic        range_zero_q;
+
+  assign range = range_q;
 
   always_comb begin
     if (range[17]) begin
@@ -488,32 +494,55 @@ module nefta_zone (
   assign chosen  = candidate[range_shift];
   assign operand = chosen[12] ? 12'd4095 : chosen[11:0];
 
-  // Stats word in read_q, then the operand waiting for a slot
+  // Stats word in read_q, then its range, then the operand waiting for a slot
   logic        stats_valid_q;
   logic        stats_move;
+  logic        range_valid_q;
+  logic        range_move;
   logic        operand_valid_q;
   logic        inject;
+  logic        clk_range;
   logic        clk_operand;
   logic [11:0] operand_q;
   logic [2:0]  operand_shift_q;
   logic        operand_zero_q;
 
   assign inject     = advance & operand_valid_q & ~load[0];
-  assign stats_move = stats_valid_q & (~operand_valid_q | inject);
+  assign range_move = range_valid_q & (~operand_valid_q | inject);
+  assign stats_move = stats_valid_q & (~range_valid_q | range_move);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stats_valid_q   <= 1'b0;
+      range_valid_q   <= 1'b0;
       operand_valid_q <= 1'b0;
     end else begin
       stats_valid_q   <= (read_pending_q & ~read_param_q) | (stats_valid_q & ~stats_move);
-      operand_valid_q <= stats_move | (operand_valid_q & ~inject);
+      range_valid_q   <= stats_move | (range_valid_q & ~range_move);
+      operand_valid_q <= range_move | (operand_valid_q & ~inject);
+    end
+  end
+
+  nefta_clock_gate u_gate_range (
+    .clk        (clk),
+    .enable     (stats_move | resetting),
+    .test_enable(scan_en),
+    .gated_clk  (clk_range)
+  );
+
+  always_ff @(posedge clk_range or negedge rst_n) begin
+    if (!rst_n) begin
+      range_q      <= '0;
+      range_zero_q <= 1'b0;
+    end else begin
+      range_q      <= {4'd0, headroom} + read_q[17:0];
+      range_zero_q <= (read_q[35:18] == 18'd0);
     end
   end
 
   nefta_clock_gate u_gate_operand (
     .clk        (clk),
-    .enable     (stats_move | resetting),
+    .enable     (range_move | resetting),
     .test_enable(scan_en),
     .gated_clk  (clk_operand)
   );
@@ -526,7 +555,7 @@ module nefta_zone (
     end else begin
       operand_q       <= operand;
       operand_shift_q <= range_shift;
-      operand_zero_q  <= (read_q[35:18] == 18'd0);
+      operand_zero_q  <= range_zero_q;
     end
   end
 
