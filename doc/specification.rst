@@ -363,7 +363,8 @@ The sequence uses the KNEE value in force when it starts, even if a frame
 start falls inside it. This maps the zone's largest c, 16383 + peak, to about
 16383. For r below 256
 the floor of the reciprocal makes the slope steeper than h / r. The frame
-sequence takes 218 cycles with advance high, counted as for the row change.
+sequence took 218 cycles with advance high, counted as for the row change,
+before r gained a register of its own, which adds one cycle of latency.
 Its reciprocal slots move only with advance, so output stalls lengthen it in
 cycles but not in beats. A frame needs at least 512 beats with DE low between
 its last active line and the first active line of the next frame (the

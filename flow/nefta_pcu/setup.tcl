@@ -2,11 +2,13 @@
 #  setup.tcl  Block settings of nefta_pcu
 # ================================================================
 
-set design       nefta_pcu
-set build_dir    [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
-set report_dir   $build_dir/reports
-set threads      8
-set seed         42
+set design     nefta_pcu
+set build_dir  [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set report_dir $build_dir/reports
+set threads    8
+
+# Placement and repair have no random step; the router takes this seed
+set seed       42
 
 # ----------------------------------------------------------------
 #  Kit views
@@ -14,11 +16,9 @@ set seed         42
 
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-
 set tech_lef     $platform_dir/lef/sg13g2_tech.lef
 set cell_lef     $platform_dir/lef/sg13g2_stdcell.lef
 set rc_script    $platform_dir/setRC.tcl
-set track_script $platform_dir/make_tracks.tcl
 
 set sram_masters {
   RM_IHPSG13_1P_256x32_c2_bm_bist
@@ -37,29 +37,29 @@ set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 #  Sources and constraints
 # ----------------------------------------------------------------
 
-set rtl_files [expr {[info exists ::env(RTL_FILES)] ? $::env(RTL_FILES) : [lsort [glob -nocomplain rtl/*.sv]]}]
+set rtl_files  [expr {[info exists ::env(RTL_FILES)] ? $::env(RTL_FILES) : [lsort [glob -nocomplain rtl/*.sv]]}]
 set top_params {DEGAMMA_POINTS 17}
-
-set sdc_func  constraints/nefta_pcu_func.sdc
-set sdc_shift constraints/nefta_pcu_shift.sdc
+set sdc_func   constraints/nefta_pcu_func.sdc
+set sdc_shift  constraints/nefta_pcu_shift.sdc
 
 # ----------------------------------------------------------------
 #  Synthesis
 # ----------------------------------------------------------------
 
-set abc_script     $::env(FLOW_HOME)/scripts/abc_area.script
-set abc_period_ps  7270
-set abc_driver     sg13g2_buf_4
-set abc_load_ff    6
-set adder_map      $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-set tie_high       {sg13g2_tiehi L_HI}
-set tie_low        {sg13g2_tielo L_LO}
-set pass_buffer    {sg13g2_buf_1 A X}
+set abc_script    $::env(FLOW_HOME)/scripts/abc_area.script
+set abc_period_ps 7270
+set abc_driver    sg13g2_buf_4
+set abc_load_ff   6
+set adder_map     $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+set tie_high      {sg13g2_tiehi L_HI}
+set tie_low       {sg13g2_tielo L_LO}
+set pass_buffer   {sg13g2_buf_1 A X}
 
 # ----------------------------------------------------------------
 #  Floorplan
 # ----------------------------------------------------------------
 
+set site           CoreSite
 set utilization    0.53
 set aspect_ratio   1.5
 set core_margin    10.0
@@ -71,17 +71,15 @@ set sram_halo      5.0
 # Area grown after synthesis, besides the scan flops
 set tree_repair_growth 0.18
 
-set site        CoreSite
-set io_ver      Metal2
-set io_hor      Metal3
-set signal_min  Metal1
-set signal_max  Metal5
+# Signals route up to Metal5; Metal1 serves only pin access
+set signal_min Metal2
+set signal_max Metal5
 
 # ----------------------------------------------------------------
 #  Scan
 # ----------------------------------------------------------------
 
-set scan_chains 8
+set scan_chains     8
 set scan_hclk_chain 7
 set scan_cells {
   sg13g2_dfrbp_1  sg13g2_sdfrbp_1
