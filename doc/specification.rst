@@ -102,9 +102,9 @@ Cycle   Stage Work                                                          Logi
 5       K2    final add, add knee, round, clip; regamma index and           3.8 ns
               fraction; SRAM address
 6       M1    regamma SRAM read, A_DOUT captured at the macro pins          5.2 ns
-7       I1    regamma interpolation, saturated to 4095                      4.5 ns
-8       T1    4 x 4 ordered dither, rotated each frame, saturated to 1023;  2.0 ns
-              bypass select
+7       I1    regamma interpolation, kept in carry-save form                3.5 ns
+8       T1    final add, saturation to 4095; 4 x 4 ordered dither,          3.5 ns
+              rotated each frame, saturated to 1023; bypass select
 9       P1    output buffer, drives the ports                               0.3 ns
 ======= ===== ============================================================= ========
 

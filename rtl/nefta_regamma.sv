@@ -125,10 +125,9 @@ module nefta_regamma (
   logic [9:0][28:0] rows;
   logic [28:0]      sum;
   logic [28:0]      carry;
-  logic [28:0]      total;
-  logic [11:0]      result;
+  logic [12:0]      low;
 
-  // point x 2^12 + slope x f + 2^11, then the top bits decide saturation
+  // point x 2^12 + slope x f + 2^11; the top bits decide saturation
   always_comb begin
     for (int j = 0; j < 8; j++) begin
       rows[j] = fraction_m1_q[j] ? (29'(entry_q[31:12]) << j) : 29'd0;
@@ -146,11 +145,15 @@ module nefta_regamma (
     .carry(carry)
   );
 
-  assign total  = sum + carry;
-  assign result = (total[28:24] != 5'd0) ? 12'd4095 : total[23:12];
+  // Only the carry out of the low twelve bits is kept
+  assign low = {1'b0, sum[11:0]} + {1'b0, carry[11:0]};
 
+  // The I1 register holds the upper sum in carry-save form, and the final
+  // add and saturation run in T1, whose dither leaves most of its cycle free
   logic        clk_interpolate;
-  logic [11:0] value_q;
+  logic [16:0] upper_sum_q;
+  logic [16:0] upper_carry_q;
+  logic        low_carry_q;
   logic [9:0]  code_i1_q;
 
   nefta_clock_gate u_gate_interpolate (
@@ -162,15 +165,26 @@ module nefta_regamma (
 
   always_ff @(posedge clk_interpolate or negedge rst_n) begin
     if (!rst_n) begin
-      value_q   <= '0;
-      code_i1_q <= '0;
+      upper_sum_q   <= '0;
+      upper_carry_q <= '0;
+      low_carry_q   <= 1'b0;
+      code_i1_q     <= '0;
     end else begin
-      value_q   <= result;
-      code_i1_q <= code_m1_q;
+      upper_sum_q   <= sum[28:12];
+      upper_carry_q <= carry[28:12];
+      low_carry_q   <= low[12];
+      code_i1_q     <= code_m1_q;
     end
   end
 
-  assign value    = value_q;
+  // ----------------------------------------------------------------
+  //  T1  final add and saturation to 4095
+  // ----------------------------------------------------------------
+
+  logic [16:0] upper;
+
+  assign upper    = upper_sum_q + upper_carry_q + {16'd0, low_carry_q};
+  assign value    = (upper[16:12] != 5'd0) ? 12'd4095 : upper[11:0];
   assign code_out = code_i1_q;
 
 endmodule
