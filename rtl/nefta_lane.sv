@@ -47,10 +47,10 @@ module nefta_lane #(
   //  P0  port registers
   // ----------------------------------------------------------------
 
+  // The backlight's port register sits in the reciprocal, after its
+  // normalization
   logic        clk_pixel;
-  logic        clk_backlight;
   logic [29:0] pixel_q;
-  logic [11:0] backlight_q;
 
   nefta_clock_gate u_gate_pixel (
     .clk        (clk),
@@ -59,26 +59,11 @@ module nefta_lane #(
     .gated_clk  (clk_pixel)
   );
 
-  nefta_clock_gate u_gate_backlight (
-    .clk        (clk),
-    .enable     (recip_load[0]),
-    .test_enable(scan_en),
-    .gated_clk  (clk_backlight)
-  );
-
   always_ff @(posedge clk_pixel or negedge rst_n) begin
     if (!rst_n) begin
       pixel_q <= '0;
     end else begin
       pixel_q <= pixel_in;
-    end
-  end
-
-  always_ff @(posedge clk_backlight or negedge rst_n) begin
-    if (!rst_n) begin
-      backlight_q <= '0;
-    end else begin
-      backlight_q <= backlight_in;
     end
   end
 
@@ -115,9 +100,10 @@ module nefta_lane #(
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
+    .load_port  (recip_load[0]),
     .load_seed  (recip_load[1]),
     .load_refine(recip_load[2]),
-    .backlight  (backlight_q),
+    .backlight  (backlight_in),
     .gain_r     (gain_r),
     .gain_g     (gain_g),
     .gain_b     (gain_b),

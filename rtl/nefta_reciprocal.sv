@@ -6,6 +6,7 @@ module nefta_reciprocal (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        load_port,
   input  logic        load_seed,
   input  logic        load_refine,
   input  logic [11:0] backlight,
@@ -49,7 +50,7 @@ module nefta_reciprocal (
   localparam logic [959:0] DIGITS = digit_values(SEED);
 
   // ----------------------------------------------------------------
-  //  R1  floor, normalize, seed, first product
+  //  P0  floor, normalize and seed, ahead of the port register
   // ----------------------------------------------------------------
 
   logic [1:0]      shift;
@@ -58,9 +59,11 @@ module nefta_reciprocal (
   logic [14:0]     digits;
   logic [21:0]     first_product;
 
-  // Each shift reads its own copy of the table straight from the raw
-  // code, so the lookup runs beside the leading-one search instead of
-  // after it. The top mantissa bit is always one and is left implicit.
+  // The backlight port has time to spare before its register, so the
+  // floor, the normalization and the seed lookup run there and R1 holds
+  // only the first multiply. Each shift reads its own copy of the table
+  // straight from the raw code, beside the leading-one search. The top
+  // mantissa bit is always one and is left implicit.
   always_comb begin
     if (backlight[11]) begin
       shift    = 2'd0;
@@ -90,6 +93,37 @@ module nefta_reciprocal (
     end
   end
 
+  logic        clk_port;
+  logic [1:0]  shift_p0_q;
+  logic [10:0] mantissa_p0_q;
+  logic [9:0]  seed_p0_q;
+  logic [14:0] digits_p0_q;
+
+  nefta_clock_gate u_gate_port (
+    .clk        (clk),
+    .enable     (load_port),
+    .test_enable(scan_en),
+    .gated_clk  (clk_port)
+  );
+
+  always_ff @(posedge clk_port or negedge rst_n) begin
+    if (!rst_n) begin
+      shift_p0_q    <= '0;
+      mantissa_p0_q <= '0;
+      seed_p0_q     <= '0;
+      digits_p0_q   <= '0;
+    end else begin
+      shift_p0_q    <= shift;
+      mantissa_p0_q <= mantissa;
+      seed_p0_q     <= seed;
+      digits_p0_q   <= digits;
+    end
+  end
+
+  // ----------------------------------------------------------------
+  //  R1  first product
+  // ----------------------------------------------------------------
+
   // e = m x x0 from the recoded seed. Each signed row d x m is written
   // with its sign bit inverted, and the constant row takes back the 2^13
   // this adds per row together with the +1 of every negative row.
@@ -102,12 +136,12 @@ module nefta_reciprocal (
   logic [21:0]      seed_sum;
   logic [21:0]      seed_carry;
 
-  assign multiplicand = {1'b1, mantissa};
+  assign multiplicand = {1'b1, mantissa_p0_q};
 
   always_comb begin
     for (int i = 0; i < 5; i++) begin
-      negative[i]  = digits[3*i+2];
-      magnitude[i] = digits[3*i] ? {1'b0, multiplicand} : (digits[3*i+1] ? {multiplicand, 1'b0} : 13'd0);
+      negative[i]  = digits_p0_q[3*i+2];
+      magnitude[i] = digits_p0_q[3*i] ? {1'b0, multiplicand} : (digits_p0_q[3*i+1] ? {multiplicand, 1'b0} : 13'd0);
       seed_rows[i] = 22'({~negative[i], magnitude[i] ^ {13{negative[i]}}}) << (2 * i);
     end
     seed_rows[5] = 22'(multiplicand) << 10;
@@ -153,8 +187,8 @@ module nefta_reciprocal (
     end else begin
       product_q  <= {first_product[21], first_product[14:4]};
       round_up_q <= first_product[3:0] <= 4'd8;
-      seed_q     <= seed;
-      shift_q    <= shift;
+      seed_q     <= seed_p0_q;
+      shift_q    <= shift_p0_q;
     end
   end
 
