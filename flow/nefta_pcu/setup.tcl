@@ -71,8 +71,8 @@ set sram_halo      5.0
 # Area grown after synthesis, besides the scan flops
 set tree_repair_growth 0.18
 
-# Signals route up to Metal5; Metal1 serves only pin access
-set signal_min Metal2
+# Signals route on Metal1 to Metal5
+set signal_min Metal1
 set signal_max Metal5
 
 # ----------------------------------------------------------------
@@ -95,3 +95,8 @@ set scan_cells {
 set place_density    0.62
 set setup_margin     0.05
 set max_buffer_share 20
+
+# The long interpolation and reciprocal stages drift toward the ports at
+# the stock weights, so the worst fifth of the nets weigh up to four times
+set timing_net_share  20
+set timing_net_weight 4

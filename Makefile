@@ -1,0 +1,140 @@
+# ================================================================
+#  Makefile  Flow stages and checks of nefta_pcu
+# ================================================================
+
+SHELL      := bash
+FLOW_BUILD ?= build/flow
+RTL_FILES  ?= $(sort $(wildcard rtl/*.sv))
+export FLOW_BUILD RTL_FILES
+export TMPDIR := /tmp
+
+OPENROAD := openroad -no_init -no_splash -threads 8 -exit
+YOSYS    := yosys -c
+STAGE    := flow/lib/stage.sh $(FLOW_BUILD)
+SIGNOFF  := signoff run signoff/nefta_pcu.toml
+
+BLOCK    := flow/nefta_pcu/setup.tcl
+COMMON   := flow/lib/common.tcl $(BLOCK)
+SDC      := constraints/nefta_pcu_func.sdc constraints/nefta_pcu_shift.sdc
+PLACED   := $(FLOW_BUILD)/5_detail_place.odb
+STITCHED := $(FLOW_BUILD)/4_2_scan_stitch.odb
+
+.PHONY: synth floorplan scan global-place stitch place clock
+.PHONY: ci ci-flow check-floorplan check-floorplan-fault early signoff-ci clean-flow
+
+# ----------------------------------------------------------------
+#  Stages
+# ----------------------------------------------------------------
+
+synth:
+	@$(STAGE) 1_synth "$(RTL_FILES) flow/lib/synth.tcl $(BLOCK)" \
+	  $(YOSYS) flow/lib/synth.tcl
+
+floorplan: synth
+	@$(STAGE) 2_floorplan "$(FLOW_BUILD)/1_synth.hash flow/lib/floorplan.tcl flow/nefta_pcu/floorplan.tcl $(COMMON) $(SDC)" \
+	  $(OPENROAD) flow/lib/floorplan.tcl
+
+scan: floorplan
+	@$(STAGE) 3_scan_swap "$(FLOW_BUILD)/2_floorplan.hash flow/lib/scan_swap.tcl $(COMMON)" \
+	  $(OPENROAD) flow/lib/scan_swap.tcl
+
+global-place: scan
+	@$(STAGE) 4_1_global_place "$(FLOW_BUILD)/3_scan_swap.hash flow/lib/global_place.tcl $(COMMON) $(SDC)" \
+	  $(OPENROAD) flow/lib/global_place.tcl
+
+stitch: global-place
+	@$(STAGE) 4_2_scan_stitch "$(FLOW_BUILD)/4_1_global_place.hash flow/lib/scan_stitch.tcl $(COMMON)" \
+	  $(OPENROAD) flow/lib/scan_stitch.tcl
+
+place: stitch
+	@$(STAGE) 5_detail_place "$(FLOW_BUILD)/4_2_scan_stitch.hash flow/lib/detail_place.tcl flow/nefta_pcu/eco.tcl $(COMMON) $(SDC)" \
+	  $(OPENROAD) flow/lib/detail_place.tcl
+
+clock: place
+	@$(STAGE) 6_clock_tree "$(FLOW_BUILD)/5_detail_place.hash flow/lib/clock_tree.tcl flow/nefta_pcu/clock.tcl $(COMMON) $(SDC)" \
+	  $(OPENROAD) flow/lib/clock_tree.tcl
+
+# ----------------------------------------------------------------
+#  Checks
+# ----------------------------------------------------------------
+
+# The flow through global placement, held to its constraints, macros and supplies
+ci-flow: stitch
+	CHECK_DB=$(STITCHED) CHECK_MODE=func  $(OPENROAD) flow/lib/check_ci.tcl
+	CHECK_DB=$(STITCHED) CHECK_MODE=shift $(OPENROAD) flow/lib/check_ci.tcl
+
+check-floorplan: stitch
+	CHECK_DB=$(STITCHED) $(OPENROAD) scripts/check_floorplan.tcl
+
+# A database with one SRAM moved into the channel and turned must fail the check
+check-floorplan-fault: stitch
+	$(OPENROAD) scripts/make_floorplan_fault.tcl
+	! CHECK_DB=$(FLOW_BUILD)/fault/bad_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+early: stitch
+	$(SIGNOFF) --early $(STITCHED) --out build/signoff/early
+
+signoff-ci:
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci
+
+ci: model-check signoff-ci ci-flow check-floorplan check-floorplan-fault early
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.hash $(FLOW_BUILD)/1_synth.v
+
+# ----------------------------------------------------------------
+#  Model, bench and project checks
+# ----------------------------------------------------------------
+
+.PHONY: model-check bench signoff-ci check-resets check-resets-fault stage-table picture
+.PHONY: scan-shift scan-shift-fault fourstate fourstate-fault
+
+model-check:
+	python3 model/selftest.py
+	python3 model/sweeps.py
+
+bench:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+
+check-resets: place
+	CHECK_DB=$(PLACED) $(OPENROAD) scripts/check_reset_domains.tcl
+
+# The write register's flops on hresetn must fail the check
+check-resets-fault: stitch
+	$(OPENROAD) scripts/make_reset_fault.tcl
+	! CHECK_DB=$(FLOW_BUILD)/fault/bad_reset.odb $(OPENROAD) scripts/check_reset_domains.tcl
+
+stage-table: place
+	STAGE_DB=$(PLACED) STAGE_TABLE=$(FLOW_BUILD)/reports/stage_table.txt $(OPENROAD) scripts/stage_table.tcl
+
+picture: place
+	PICTURE_DB=$(PLACED) PICTURE_BOXES=$(FLOW_BUILD)/reports/placed_boxes.txt $(OPENROAD) scripts/dump_placement.tcl
+	klayout -zz -r scripts/layout_picture.py -rd boxes=$(FLOW_BUILD)/reports/placed_boxes.txt \
+	  -rd png=$(FLOW_BUILD)/reports/placed.png
+
+# ----------------------------------------------------------------
+#  Scan shift and four-state simulations
+# ----------------------------------------------------------------
+
+SCAN_DB ?= $(STITCHED)
+
+scan-shift: stitch
+	tclsh scripts/scan_shift/scan_shift.tcl -db $(SCAN_DB) -out build/scan
+
+# A copy whose chain 3 loops on its first flop must fail trace and shift
+scan-shift-fault: scan-shift
+	tclsh scripts/scan_shift/make_chain_fault.tcl -netlist build/scan/nefta_pcu_scan.v -kind loop -chain 3 \
+	  -out build/scan/fault/nefta_pcu_loop.v
+	! tclsh scripts/scan_shift/scan_shift.tcl -netlist build/scan/fault/nefta_pcu_loop.v -out build/scan/fault
+	grep -q '^chain 3: .* wrong' build/scan/fault/shift.log
+
+fourstate:
+	tclsh scripts/fourstate/fourstate.tcl
+
+# A copy of the beat pipe without the reset of its output valid must fail
+fourstate-fault:
+	tclsh scripts/fourstate/make_reset_fault.tcl -file rtl/nefta_beat_pipe.sv -register head_valid_q \
+	  -out build/fourstate/fault/nefta_beat_pipe.sv
+	! tclsh scripts/fourstate/fourstate.tcl -swap rtl/nefta_beat_pipe.sv=build/fourstate/fault/nefta_beat_pipe.sv \
+	  -out build/fourstate/fault
+	grep -q 'pix_out_valid is x' build/fourstate/fault/fourstate.log
