@@ -3,7 +3,8 @@
 // ================================================================
 
 module nefta_lane #(
-  parameter int DEGAMMA_POINTS = 33
+  parameter int DEGAMMA_POINTS = 33,
+  parameter bit ZONE_COPY      = 1'b1
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
@@ -96,7 +97,9 @@ module nefta_lane #(
   logic [15:0] gain_g;
   logic [15:0] gain_b;
 
-  nefta_reciprocal u_reciprocal (
+  nefta_reciprocal #(
+    .ZONE_COPY(ZONE_COPY)
+  ) u_reciprocal (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),

@@ -219,7 +219,8 @@ module nefta_pcu #(
 
   // Lane 1 carries pixels only; its zone gain output is left open
   nefta_lane #(
-    .DEGAMMA_POINTS(DEGAMMA_POINTS)
+    .DEGAMMA_POINTS(DEGAMMA_POINTS),
+    .ZONE_COPY     (1'b0)
   ) u_lane1 (
     .clk           (pclk),
     .rst_n         (pixel_rst_n),

@@ -2,7 +2,9 @@
 //  nefta_reciprocal.sv  Backlight reciprocal, seed and Newton step
 // ================================================================
 
-module nefta_reciprocal (
+module nefta_reciprocal #(
+  parameter bit ZONE_COPY = 1'b1
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -233,17 +235,15 @@ module nefta_reciprocal (
   // ----------------------------------------------------------------
 
   // One register per colour, each placed beside its own G1 multiplier,
-  // and one for the zone unit. The keep attribute stops synthesis from
-  // merging the equal registers back into one.
+  // and in lane 0 one for the zone unit. The keep attribute stops
+  // synthesis from merging the equal registers back into one.
   logic clk_gain_r;
   logic clk_gain_g;
   logic clk_gain_b;
-  logic clk_gain_zone;
 
   (* keep *) logic [15:0] gain_r_q;
   (* keep *) logic [15:0] gain_g_q;
   (* keep *) logic [15:0] gain_b_q;
-  (* keep *) logic [15:0] gain_zone_q;
 
   nefta_clock_gate u_gate_gain_r (
     .clk        (clk),
@@ -264,13 +264,6 @@ module nefta_reciprocal (
     .enable     (load_refine),
     .test_enable(scan_en),
     .gated_clk  (clk_gain_b)
-  );
-
-  nefta_clock_gate u_gate_gain_zone (
-    .clk        (clk),
-    .enable     (load_refine),
-    .test_enable(scan_en),
-    .gated_clk  (clk_gain_zone)
   );
 
   always_ff @(posedge clk_gain_r or negedge rst_n) begin
@@ -297,17 +290,33 @@ module nefta_reciprocal (
     end
   end
 
-  always_ff @(posedge clk_gain_zone or negedge rst_n) begin
-    if (!rst_n) begin
-      gain_zone_q <= '0;
-    end else begin
-      gain_zone_q <= gain;
-    end
-  end
+  assign gain_r = gain_r_q;
+  assign gain_g = gain_g_q;
+  assign gain_b = gain_b_q;
 
-  assign gain_r    = gain_r_q;
-  assign gain_g    = gain_g_q;
-  assign gain_b    = gain_b_q;
-  assign gain_zone = gain_zone_q;
+  // Zone unit's copy, in lane 0 only
+  if (ZONE_COPY) begin : g_zone_copy
+    logic                   clk_gain_zone;
+    (* keep *) logic [15:0] gain_zone_q;
+
+    nefta_clock_gate u_gate_gain_zone (
+      .clk        (clk),
+      .enable     (load_refine),
+      .test_enable(scan_en),
+      .gated_clk  (clk_gain_zone)
+    );
+
+    always_ff @(posedge clk_gain_zone or negedge rst_n) begin
+      if (!rst_n) begin
+        gain_zone_q <= '0;
+      end else begin
+        gain_zone_q <= gain;
+      end
+    end
+
+    assign gain_zone = gain_zone_q;
+  end else begin : g_no_zone_copy
+    assign gain_zone = '0;
+  end
 
 endmodule

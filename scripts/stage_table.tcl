@@ -25,9 +25,9 @@ if {[info exists ::env(STAGE_SPEF)]} {
 
 # Registers that close each stage, by lane-relative instance pattern
 set stages {
-  R1 {u_reciprocal.first_product_q* u_reciprocal.seed_q* u_reciprocal.shift_q*}
-  R2 {u_reciprocal.gain_r_q* u_reciprocal.gain_g_q* u_reciprocal.gain_b_q* u_reciprocal.gain_zone_q*}
-  G1 {u_gain_?.compensated_q* u_gain_?.knee_q* u_gain_?.slope_q*}
+  R1 {u_reciprocal.product_q* u_reciprocal.round_up_q* u_reciprocal.seed_q* u_reciprocal.shift_q*}
+  R2 {u_reciprocal.gain_r_q* u_reciprocal.gain_g_q* u_reciprocal.gain_b_q* u_reciprocal.*gain_zone_q*}
+  G1 {compensated_?* u_gain_?.knee_q* u_gain_?.slope_q*}
   K1 {u_knee_?.sum_q* u_knee_?.carry_q* u_knee_?.above_q* u_knee_?.base_q*}
   K2 {u_regamma_?.fraction_k2_q* u_regamma_?.code_k2_q*}
 }
@@ -111,29 +111,46 @@ foreach lane {u_lane0 u_lane1} {
 # ----------------------------------------------------------------
 
 set clones {
-  {u_reciprocal.gain_r_q} {u_reciprocal.gain_g_q} {u_reciprocal.gain_b_q} {u_reciprocal.gain_zone_q}
+  {u_reciprocal.gain_r_q} {u_reciprocal.gain_g_q} {u_reciprocal.gain_b_q} {u_reciprocal.*gain_zone_q}
   {u_gain_r.knee_q} {u_gain_g.knee_q} {u_gain_b.knee_q}
   {u_gain_r.slope_q} {u_gain_g.slope_q} {u_gain_b.slope_q}
 }
 
+# Sinks of a net, counted through repair and tree buffers
+proc logical_fanout {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set output [$inst findITerm X]
+      if {[$output getNet] ne "NULL"} {
+        incr count [logical_fanout [$output getNet]]
+        continue
+      }
+    }
+    incr count
+  }
+  return $count
+}
+
+set block [ord::get_db_block]
 set clone_rows {}
 foreach lane {u_lane0 u_lane1} {
   foreach clone $clones {
     set cells [get_cells -quiet $lane.$clone*]
     if {![llength $cells]} {
-      if {$lane eq "u_lane1" && $clone eq "u_reciprocal.gain_zone_q"} continue
+      if {$lane eq "u_lane1" && $clone eq "u_reciprocal.*gain_zone_q"} continue
       lappend faults "$lane.$clone: no register matches"
       continue
     }
     set fanout 0
     foreach cell $cells {
-      foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
-        set net [get_nets -quiet -of_objects $pin]
-        if {![llength $net]} continue
-        set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
-        if {$loads > $fanout} {
-          set fanout $loads
-        }
+      set output [[$block findInst [get_full_name $cell]] findITerm Q]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      set loads [logical_fanout [$output getNet]]
+      if {$loads > $fanout} {
+        set fanout $loads
       }
     }
     set slack [worst_from $cells]
