@@ -42,22 +42,27 @@ module nefta_degamma #(
   // ----------------------------------------------------------------
 
   // Colour c is code [10c+9:10c], blue at 0
-  logic [2:0][INDEX_BITS-1:0] segment;
-  logic [2:0][13:0]           point_low;
-  logic [2:0][13:0]           point_high;
+  logic [2:0][INDEX_BITS-1:0]  segment;
+  logic [2:0][13:0]            point_low;
+  logic [2:0][13:0]            point_high;
+  logic [2:0][SEGMENT_SHIFT:0] weight;
 
+  // The low point's weight S - f is formed here, so D2 starts its
+  // partial products at once
   always_comb begin
     for (int c = 0; c < 3; c++) begin
       segment[c]    = INDEX_BITS'(pixel[10*c +: 10] >> SEGMENT_SHIFT);
       point_low[c]  = point[segment[c]];
       point_high[c] = point[segment[c] + 1'b1];
+      weight[c]     = (SEGMENT_SHIFT+1)'(SEGMENT_WIDTH) - {1'b0, pixel[10*c +: SEGMENT_SHIFT]};
     end
   end
 
   logic             clk_select;
-  logic [2:0][13:0] point_low_q;
-  logic [2:0][13:0] point_high_q;
-  logic [29:0]      code_d1_q;
+  logic [2:0][13:0]            point_low_q;
+  logic [2:0][13:0]            point_high_q;
+  logic [2:0][SEGMENT_SHIFT:0] weight_q;
+  logic [29:0]                 code_d1_q;
 
   nefta_clock_gate u_gate_select (
     .clk        (clk),
@@ -70,10 +75,12 @@ module nefta_degamma #(
     if (!rst_n) begin
       point_low_q  <= '0;
       point_high_q <= '0;
+      weight_q     <= '0;
       code_d1_q    <= '0;
     end else begin
       point_low_q  <= point_low;
       point_high_q <= point_high;
+      weight_q     <= weight;
       code_d1_q    <= pixel;
     end
   end
@@ -91,18 +98,16 @@ module nefta_degamma #(
   // signed form of the interpolation and needs no subtraction of points
   for (genvar c = 0; c < 3; c++) begin : g_colour
     logic [SEGMENT_SHIFT-1:0]  fraction;
-    logic [SEGMENT_SHIFT:0]    weight;
     logic [ROWS-1:0][WIDE-1:0] rows;
     logic [WIDE-1:0]           sum;
     logic [WIDE-1:0]           carry;
     logic [WIDE-1:0]           total;
 
     assign fraction = code_d1_q[10*c +: SEGMENT_SHIFT];
-    assign weight   = (SEGMENT_SHIFT+1)'(SEGMENT_WIDTH) - {1'b0, fraction};
 
     always_comb begin
       for (int j = 0; j <= SEGMENT_SHIFT; j++) begin
-        rows[j] = weight[j] ? (WIDE'(point_low_q[c]) << j) : '0;
+        rows[j] = weight_q[c][j] ? (WIDE'(point_low_q[c]) << j) : '0;
       end
       for (int j = 0; j < SEGMENT_SHIFT; j++) begin
         rows[SEGMENT_SHIFT+1+j] = fraction[j] ? (WIDE'(point_high_q[c]) << j) : '0;

@@ -19,6 +19,7 @@ module nefta_lane #(
   // P0 inputs
   input  logic [29:0]                  pixel_in,
   input  logic [11:0]                  backlight_in,
+  input  logic [11:0]                  slot_backlight,
 
   // Tables and zone parameters
   input  logic [DEGAMMA_POINTS*14-1:0] degamma_points,
@@ -100,17 +101,19 @@ module nefta_lane #(
   nefta_reciprocal #(
     .ZONE_COPY(ZONE_COPY)
   ) u_reciprocal (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .load_port  (recip_load[0]),
-    .load_seed  (recip_load[1]),
-    .load_refine(recip_load[2]),
-    .backlight  (backlight_in),
-    .gain_r     (gain_r),
-    .gain_g     (gain_g),
-    .gain_b     (gain_b),
-    .gain_zone  (gain)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .load_port     (recip_load[0]),
+    .load_seed     (recip_load[1]),
+    .load_refine   (recip_load[2]),
+    .backlight     (backlight_in),
+    .slot_backlight(slot_backlight),
+    .port_beat     (load[0]),
+    .gain_r        (gain_r),
+    .gain_g        (gain_g),
+    .gain_b        (gain_b),
+    .gain_zone     (gain)
   );
 
   // ----------------------------------------------------------------

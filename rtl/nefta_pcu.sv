@@ -130,7 +130,7 @@ module nefta_pcu #(
   logic        stat_over1;
   logic [17:0] stat_peak0;
   logic [17:0] stat_peak1;
-  logic [11:0] backlight0;
+  logic [11:0] zone_operand;
   logic [2:0]  recip_load0;
   logic [15:0] gain0;
 
@@ -154,8 +154,7 @@ module nefta_pcu #(
     .stat_peak0     (stat_peak0),
     .stat_over1     (stat_over1),
     .stat_peak1     (stat_peak1),
-    .backlight0     (bl_in0),
-    .slot_backlight (backlight0),
+    .slot_backlight (zone_operand),
     .slot_recip_load(recip_load0),
     .slot_gain      (gain0)
   );
@@ -199,7 +198,8 @@ module nefta_pcu #(
     .load          (load),
     .recip_load    (recip_load0),
     .pixel_in      (pix_in_data0),
-    .backlight_in  (backlight0),
+    .backlight_in  (bl_in0),
+    .slot_backlight(zone_operand),
     .degamma_points(degamma_points),
     .zone_param_r  (zone_param),
     .zone_param_g  (zone_param),
@@ -229,6 +229,7 @@ module nefta_pcu #(
     .recip_load    (load[2:0]),
     .pixel_in      (pix_in_data1),
     .backlight_in  (bl_in1),
+    .slot_backlight(12'd0),
     .degamma_points(degamma_points),
     .zone_param_r  (zone_param),
     .zone_param_g  (zone_param),

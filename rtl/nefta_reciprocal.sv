@@ -12,6 +12,8 @@ module nefta_reciprocal #(
   input  logic        load_seed,
   input  logic        load_refine,
   input  logic [11:0] backlight,
+  input  logic [11:0] slot_backlight,
+  input  logic        port_beat,
   output logic [15:0] gain_r,
   output logic [15:0] gain_g,
   output logic [15:0] gain_b,
@@ -55,45 +57,50 @@ module nefta_reciprocal #(
   //  P0  floor, normalize and seed, ahead of the port register
   // ----------------------------------------------------------------
 
-  logic [1:0]      shift;
-  logic [10:0]     mantissa;
-  logic [9:0]      seed;
-  logic [14:0]     digits;
-  logic [21:0]     first_product;
+  // {shift, mantissa, seed, digits} of one backlight code
+  typedef logic [37:0] normal_t;
 
   // The backlight port has time to spare before its register, so the
   // floor, the normalization and the seed lookup run there and R1 holds
   // only the first multiply. Each shift reads its own copy of the table
   // straight from the raw code, beside the leading-one search. The top
   // mantissa bit is always one and is left implicit.
-  always_comb begin
-    if (backlight[11]) begin
-      shift    = 2'd0;
-      mantissa = backlight[10:0];
-      seed     = SEED[10*backlight[10:5] +: 10];
-      digits   = DIGITS[15*backlight[10:5] +: 15];
-    end else if (backlight[10]) begin
-      shift    = 2'd1;
-      mantissa = {backlight[9:0], 1'b0};
-      seed     = SEED[10*backlight[9:4] +: 10];
-      digits   = DIGITS[15*backlight[9:4] +: 15];
-    end else if (backlight[9]) begin
-      shift    = 2'd2;
-      mantissa = {backlight[8:0], 2'b0};
-      seed     = SEED[10*backlight[8:3] +: 10];
-      digits   = DIGITS[15*backlight[8:3] +: 15];
-    end else if (backlight[8]) begin
-      shift    = 2'd3;
-      mantissa = {backlight[7:0], 3'b0};
-      seed     = SEED[10*backlight[7:2] +: 10];
-      digits   = DIGITS[15*backlight[7:2] +: 15];
-    end else begin
-      shift    = 2'd3;
-      mantissa = 11'd0;
-      seed     = SEED[9:0];
-      digits   = DIGITS[14:0];
+  function automatic normal_t normalize(logic [11:0] code);
+    if (code[11]) begin
+      return {2'd0, code[10:0], SEED[10*code[10:5] +: 10], DIGITS[15*code[10:5] +: 15]};
+    end else if (code[10]) begin
+      return {2'd1, code[9:0], 1'b0, SEED[10*code[9:4] +: 10], DIGITS[15*code[9:4] +: 15]};
+    end else if (code[9]) begin
+      return {2'd2, code[8:0], 2'b0, SEED[10*code[8:3] +: 10], DIGITS[15*code[8:3] +: 15]};
+    end else if (code[8]) begin
+      return {2'd3, code[7:0], 3'b0, SEED[10*code[7:2] +: 10], DIGITS[15*code[7:2] +: 15]};
     end
+    return {2'd3, 11'd0, SEED[9:0], DIGITS[14:0]};
+  endfunction
+
+  // In lane 0 the zone unit's operand is normalized on its own and chosen
+  // after the lookup, so the port beat's valid and DE select only the
+  // last mux ahead of the register
+  normal_t normal;
+
+  if (ZONE_COPY) begin : g_slot_select
+    normal_t port_normal;
+    normal_t slot_normal;
+
+    assign port_normal = normalize(backlight);
+    assign slot_normal = normalize(slot_backlight);
+    assign normal      = port_beat ? port_normal : slot_normal;
+  end else begin : g_port_only
+    assign normal = normalize(backlight);
   end
+
+  logic [1:0]  shift;
+  logic [10:0] mantissa;
+  logic [9:0]  seed;
+  logic [14:0] digits;
+  logic [21:0] first_product;
+
+  assign {shift, mantissa, seed, digits} = normal;
 
   logic        clk_port;
   logic [1:0]  shift_p0_q;

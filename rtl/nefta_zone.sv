@@ -32,7 +32,6 @@ module nefta_zone (
   input  logic [17:0] stat_peak1,
 
   // Lane 0 reciprocal slots
-  input  logic [11:0] backlight0,
   output logic [11:0] slot_backlight,
   output logic [2:0]  slot_recip_load,
   input  logic [15:0] slot_gain
@@ -578,7 +577,7 @@ module nefta_zone (
     end
   end
 
-  assign slot_backlight  = load[0] ? backlight0 : operand_q;
+  assign slot_backlight  = operand_q;
   assign slot_recip_load = {load[2] | (advance & slot_q[1]),
                             load[1] | (advance & slot_q[0]),
                             load[0] | inject};
