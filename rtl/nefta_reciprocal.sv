@@ -57,30 +57,27 @@ module nefta_reciprocal #(
   //  P0  floor, normalize and seed, ahead of the port register
   // ----------------------------------------------------------------
 
-  // {shift, mantissa, seed, digits} of one backlight code
-  typedef logic [37:0] normal_t;
-
-  // The backlight port has time to spare before its register, so the
-  // floor, the normalization and the seed lookup run there and R1 holds
-  // only the first multiply. Each shift reads its own copy of the table
-  // straight from the raw code, beside the leading-one search. The top
+  // {shift, mantissa} of one backlight code, floored at 256. The top
   // mantissa bit is always one and is left implicit.
+  typedef logic [12:0] normal_t;
+
   function automatic normal_t normalize(logic [11:0] code);
     if (code[11]) begin
-      return {2'd0, code[10:0], SEED[10*code[10:5] +: 10], DIGITS[15*code[10:5] +: 15]};
+      return {2'd0, code[10:0]};
     end else if (code[10]) begin
-      return {2'd1, code[9:0], 1'b0, SEED[10*code[9:4] +: 10], DIGITS[15*code[9:4] +: 15]};
+      return {2'd1, code[9:0], 1'b0};
     end else if (code[9]) begin
-      return {2'd2, code[8:0], 2'b0, SEED[10*code[8:3] +: 10], DIGITS[15*code[8:3] +: 15]};
+      return {2'd2, code[8:0], 2'b0};
     end else if (code[8]) begin
-      return {2'd3, code[7:0], 3'b0, SEED[10*code[7:2] +: 10], DIGITS[15*code[7:2] +: 15]};
+      return {2'd3, code[7:0], 3'b0};
     end
-    return {2'd3, 11'd0, SEED[9:0], DIGITS[14:0]};
+    return {2'd3, 11'd0};
   endfunction
 
-  // In lane 0 the zone unit's operand is normalized on its own and chosen
-  // after the lookup, so the port beat's valid and DE select only the
-  // last mux ahead of the register
+  // The floor and the normalization run ahead of the port register, and
+  // R1 starts from the normalized mantissa. In lane 0 the zone unit's
+  // operand is normalized on its own and chosen after, so the port beat's
+  // valid and DE select only the last mux ahead of the register.
   normal_t normal;
 
   if (ZONE_COPY) begin : g_slot_select
@@ -94,19 +91,9 @@ module nefta_reciprocal #(
     assign normal = normalize(backlight);
   end
 
-  logic [1:0]  shift;
-  logic [10:0] mantissa;
-  logic [9:0]  seed;
-  logic [14:0] digits;
-  logic [21:0] first_product;
-
-  assign {shift, mantissa, seed, digits} = normal;
-
   logic        clk_port;
   logic [1:0]  shift_p0_q;
   logic [10:0] mantissa_p0_q;
-  logic [9:0]  seed_p0_q;
-  logic [14:0] digits_p0_q;
 
   nefta_clock_gate u_gate_port (
     .clk        (clk),
@@ -119,19 +106,22 @@ module nefta_reciprocal #(
     if (!rst_n) begin
       shift_p0_q    <= '0;
       mantissa_p0_q <= '0;
-      seed_p0_q     <= '0;
-      digits_p0_q   <= '0;
     end else begin
-      shift_p0_q    <= shift;
-      mantissa_p0_q <= mantissa;
-      seed_p0_q     <= seed;
-      digits_p0_q   <= digits;
+      {shift_p0_q, mantissa_p0_q} <= normal;
     end
   end
 
   // ----------------------------------------------------------------
-  //  R1  first product
+  //  R1  seed lookup and first product
   // ----------------------------------------------------------------
+
+  // Index j = m[10:5] of the normalized mantissa
+  logic [9:0]  seed;
+  logic [14:0] digits;
+  logic [21:0] first_product;
+
+  assign seed   = SEED[10*mantissa_p0_q[10:5] +: 10];
+  assign digits = DIGITS[15*mantissa_p0_q[10:5] +: 15];
 
   // e = m x x0 from the recoded seed. Each signed row d x m is written
   // with its sign bit inverted, and the constant row takes back the 2^13
@@ -149,8 +139,8 @@ module nefta_reciprocal #(
 
   always_comb begin
     for (int i = 0; i < 5; i++) begin
-      negative[i]  = digits_p0_q[3*i+2];
-      magnitude[i] = digits_p0_q[3*i] ? {1'b0, multiplicand} : (digits_p0_q[3*i+1] ? {multiplicand, 1'b0} : 13'd0);
+      negative[i]  = digits[3*i+2];
+      magnitude[i] = digits[3*i] ? {1'b0, multiplicand} : (digits[3*i+1] ? {multiplicand, 1'b0} : 13'd0);
       seed_rows[i] = 22'({~negative[i], magnitude[i] ^ {13{negative[i]}}}) << (2 * i);
     end
     seed_rows[5] = 22'(multiplicand) << 10;
@@ -196,7 +186,7 @@ module nefta_reciprocal #(
     end else begin
       product_q  <= {first_product[21], first_product[14:4]};
       round_up_q <= first_product[3:0] <= 4'd8;
-      seed_q     <= seed_p0_q;
+      seed_q     <= seed;
       shift_q    <= shift_p0_q;
     end
   end
