@@ -86,7 +86,7 @@ clean-flow:
 #  Model, bench and project checks
 # ----------------------------------------------------------------
 
-.PHONY: model-check bench signoff-ci check-resets check-resets-fault stage-table picture
+.PHONY: model-check bench check-resets check-resets-fault stage-table stage-table-fault picture
 .PHONY: scan-shift scan-shift-fault fourstate fourstate-fault
 
 model-check:
@@ -138,3 +138,9 @@ fourstate-fault:
 	! tclsh scripts/fourstate/fourstate.tcl -swap rtl/nefta_beat_pipe.sv=build/fourstate/fault/nefta_beat_pipe.sv \
 	  -out build/fourstate/fault
 	grep -q 'pix_out_valid is x' build/fourstate/fault/fourstate.log
+
+# With the pixel period doubled every stage keeps far over 2.5 ns, which must fail
+stage-table-fault: place
+	sed 's/^set pixel_period  7.27/set pixel_period  14.54/' constraints/nefta_pcu_func.sdc > $(FLOW_BUILD)/fault/slow_clock.sdc
+	! STAGE_SDC=$(FLOW_BUILD)/fault/slow_clock.sdc STAGE_DB=$(PLACED) STAGE_TABLE=$(FLOW_BUILD)/fault/stage_table.txt \
+	  $(OPENROAD) scripts/stage_table.tcl

@@ -43,8 +43,9 @@ R8   medium   A full queue held the AHB bus while the      A write to a full que
 R9   high     Zone select and long wires did not fit       Parameters are selected one cycle early      placed timing, stage table
               K1 and G1.                                   into per-colour registers; the gain is       (runs/)
                                                            cloned per colour.
-R10  high     R1 did not fit one cycle with scan flops.    Seed ROM indexed from the raw code in        placed timing, stage table
-                                                           parallel with normalization.                 (runs/)
+R10  high     R1 did not fit one cycle with scan flops.    Floor and normalization moved ahead of the   placed timing, stage table
+                                                           P0 register; R1 holds the seed ROM and the   (runs/)
+                                                           first multiply; latency stays 10.
 R11  medium   The SRAM row did not fit the die at 53%.     100 um channel, 10 um gaps, positions        floorplan check in CI; measured
                                                            derived from the core width.                 utilization
 S1   high     A flush asserted asynchronously by the       Flushes are synchronized on assertion too,   bench run reset_sweep (resets in

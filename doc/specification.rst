@@ -90,9 +90,9 @@ routed stage rule: none may keep more than 2.5 ns of setup slack.
 ======= ===== ============================================================= ========
 Cycle   Stage Work                                                          Logic
 ======= ===== ============================================================= ========
-0       P0    port registers: pixels, backlight, DE, syncs                  0.3 ns
-1       D1    degamma segment select (two N:1 muxes per colour)             2.5 ns
-1       R1    floor, normalize, seed ROM from the raw code, e = m x x0      5.5 ns
+0       P0    port registers; backlight floored and normalized ahead of it  1.0 ns
+1       D1    degamma segment select (two N:1 muxes per colour), S - f      2.5 ns
+1       R1    seed ROM from the normalized mantissa, e = m x x0             5.5 ns
 2       D2    degamma interpolation and rounding                            4.0 ns
 2       R2    x1 = x0 x (2 - e), round to the gain, one clone per colour    5.8 ns
 3       G1    c = lin x gain per colour; zone parameters selected into one  5.5 ns
@@ -194,9 +194,12 @@ to 514 (j = 63). Over all 4096 backlight codes the gain lies between
 round to 2^23 / b, 260 are 1 below and 261 are 2 below, the largest error being
 near b = 264. For example b = 256 gives 32766 and b = 300 gives 27961.
 
-The seed ROM is indexed from the raw code in parallel with the floor and the
-normalization (one 64-entry table per shift, selected by n), and x0 enters the
-first multiply as its recoded operand. The gain register of each lane is
+The floor and the normalization run ahead of the P0 register, where the
+backlight input has time to spare, so R1 holds only the seed ROM (indexed by
+the registered m[10:5], with x0 stored in recoded form) and the first
+multiply. In lane 0 the port code and the zone unit's operand are normalized
+separately and chosen after, so the port beat's valid and DE select only the
+last mux. The gain register of each lane is
 cloned once per colour, each clone beside that colour's G1 logic, and lane 0
 holds a fourth copy for the zone unit.
 

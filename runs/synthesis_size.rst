@@ -2,9 +2,9 @@
 ..  synthesis_size.rst  First synthesis and the degamma point count
 .. ================================================================
 
-==========================================
+==============================================
 Run record: first synthesis and DEGAMMA_POINTS
-==========================================
+==============================================
 
 1 Runs
 ======

@@ -14,7 +14,7 @@ proc unit_of {name master} {
   if {[$master isBlock]} { return macro }
   foreach {pattern unit} {
     u_lane0.* lane0  u_lane1.* lane1  u_zone.* zone  u_degamma_points.* degamma
-    u_frame_bus.* frame_bus  u_ahb.* fabric  u_queue.* fabric  u_reg_sync.* fabric
+    u_frame_bus.* frame_bus  fb_out* frame_bus  u_ahb.* fabric  u_queue.* fabric  u_reg_sync.* fabric
   } {
     if {[string match $pattern $name]} { return $unit }
   }

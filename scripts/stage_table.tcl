@@ -11,7 +11,7 @@ set ceiling  2.5
 
 read_views
 read_db $database
-read_sdc $sdc_func
+read_sdc [expr {[info exists ::env(STAGE_SDC)] ? $::env(STAGE_SDC) : $sdc_func}]
 source $rc_script
 if {[info exists ::env(STAGE_SPEF)]} {
   read_spef -corner $corner $::env(STAGE_SPEF)
@@ -146,9 +146,9 @@ foreach lane {u_lane0 u_lane1} {
     }
     set fanout 0
     foreach cell $cells {
-      set output [[$block findInst [get_full_name $cell]] findITerm Q]
-      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-      set loads [logical_fanout [$output getNet]]
+      set q_pin [[sta::sta_to_db_inst $cell] findITerm Q]
+      if {$q_pin eq "NULL" || [$q_pin getNet] eq "NULL"} continue
+      set loads [logical_fanout [$q_pin getNet]]
       if {$loads > $fanout} {
         set fanout $loads
       }

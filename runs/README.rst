@@ -1,0 +1,45 @@
+.. ================================================================
+..  README.rst  Nefta-PCU run table
+.. ================================================================
+
+==================
+Nefta-PCU runs
+==================
+
+1 Run table
+===========
+
+Every run below is the flow of this repository on the full-size design, with
+scan flops and clock gates in, timed at the slow corner (1.08 V, 125 C) with
+5% derates and 220 ps of setup uncertainty, on parasitics estimated from
+placement. No run has reached clock tree synthesis or routing, so hold,
+overflow and DRC counts do not exist yet (marked "-"). Run J placed
+852,946 um2 of standard cells and 390,111 um2 of macros, 51% of the core
+(1911.84 x 1273.86 um).
+
+The runs are listed in order below.
+
+=== ========== ========================== ============== ======== ====== ==== ======== === ======== ==============
+Run RTL        Change                     Stage reached  WNS ns   TNS ns Hold Overflow DRC Area mm2 Record
+=== ========== ========================== ============== ======== ====== ==== ======== === ======== ==============
+S1  2ec92d1    first synthesis, 33 points synthesis      -        -      -    -        -   -        synthesis_size
+S2  2ec92d1    first synthesis, 17 points synthesis      -        -      -    -        -   -        synthesis_size
+A   2ec92d1    stock global placement     detailed place -3.272   -195.4 -    -        -   -        placement
+B   d344a74    timing-driven placement    detailed place -0.802   -9.02  -    -        -   -        placement
+C   d344a74    guides per colour strip    detailed place -0.521   -4.96  -    -        -   -        placement
+D-F 06bf962 to flow variants, zone fixes  detailed place -1.17 to -10 to -    -        -   -        placement
+    aac9d43                                              -1.64    -23
+G   e530b1a    heavier timing net weights detailed place -0.733   -3.99  -    -        -   -        placement
+H   df43380    R1 normalize, lookup at P0 detailed place -0.457   -3.50  -    -        -   -        placement
+I   95280af    D1 weight, lane 0 mux      detailed place -0.595   -1.80  -    -        -   -        placement
+J   6b1990d    seed lookup back in R1     detailed place +0.052   0.00   -    -        -   0.853    placement
+H0  df43380    clones merged (variant)    detailed place -1.071   -12.29 -    -        -   0.887    placement
+=== ========== ========================== ============== ======== ====== ==== ======== === ======== ==============
+
+2 Records
+=========
+
+* synthesis_size.rst: the first synthesis at both degamma point counts and-         
+  the choice of 17 points.
+* placement.rst: the placement runs, what bound timing in each and the RTL
+  changes that followed, with the stage table of the last run.

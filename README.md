@@ -12,16 +12,61 @@ and sets each zone's knee in vertical blanking, and an AHB-Lite slave on a
 queue. The block is hardened flat on IHP SG13G2 with seven SRAM macros, full
 scan in eight chains and clock gating.
 
-LAYOUT_PICTURE
+![Placed nefta_pcu: SRAMs grey, lane 0 flops blue, lane 1 green, zone unit orange, fabric side teal, frame bus red, other cells light grey](runs/placed.png)
+
+*The placed block of run J (commit 6b1990d), 1932 x 1297 um: lane 0's regamma
+SRAMs along the north edge, lane 1's along the south edge, the zone memory in
+the middle band, the frame-bus channel west of the SRAM rows. Flops are
+coloured by unit; combinational cells, which lose their unit in flat
+synthesis, are light grey.*
 
 The targets of the specification are listed against the measured results
 below. Each figure names the run and the commit that made it.
 
-TARGET_TABLE
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Function | bit-exact against the model | 12 of 12 bench runs bit-exact | bench, 6b1990d |
+| Throughput | 2 pixels a cycle | 2.0 (`bench_pixels_per_cycle`) | bench workload, 6b1990d |
+| Latency | at most 19 cycles, the same for every pixel | 10 for every beat (`bench_latency_cycles`) | bench workload, 6b1990d |
+| Frame bus | exactly two pclk stages | two stages (protocol run) | bench, 6b1990d |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | mutants, 90d8795 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | coverage, aac9d43 |
+| pclk setup, slow corner | 7.27 ns, met after routing | +0.052 ns WNS after placement (estimated parasitics, ideal clocks) | J, 6b1990d |
+| Placement target of this stage | WNS no worse than -0.36 ns | +0.052 ns | J, 6b1990d |
+| Hold, fast corner | met after routing | not run (no clock tree yet) | - |
+| Cells | about 34,000 (estimate) | 56,433 logic cells at 17 points (buffers and ties aside) | synthesis of J, 6b1990d |
+| Macros | seven SRAMs, 390,000 um2 at least | seven, 390,111 um2 | J, 6b1990d |
+| Utilization | 53% | 51% after placement (cells without fill, plus macros, over the core) | J, 6b1990d |
+| Outline | about 1.5:1, wider than tall | core 1911.84 x 1273.86 um (1.50:1); not frozen yet | J, 6b1990d |
+| Stage slack, R, G and K stages | at most 2.5 ns (routed) | 0.05 to 0.25 ns (placed) | J, 6b1990d |
+| Scan | eight chains, chain 7 hclk, 20 MHz shift | eight chains of 548 to 549 (pclk) and 457 (hclk) flops; shift simulation passed on the stitched database of an earlier run | stitch of J; scan shift on 3aa11b5 |
+| Static IR drop | 3% per rail | not run | - |
+| Sign-off | SIGNOFF PASS | not run in full; lock, design, bench, mutants, coverage pass; --early gives PARTIAL with sdc, constrained, exceptions passing | CI |
 
 ## Status
 
-STATUS_TEXT
+The figures above come from commit 6b1990d unless a row names another.
+
+Closed:
+
+- the specification, the interface specification and the design review table (doc/);
+- the bit-exact reference model with its sweeps, the photograph fixtures and the generated cases;
+- the full RTL at full size, DEGAMMA_POINTS 17 (the nearer of 33 and 17 to the planned size, runs/synthesis_size.rst);
+- the self-checking testbench, including the sustained BMP workload, resets alone and together at their minimum lengths and in each cycle of a transfer, and a test for every review finding;
+- constraints for the functional and scan shift modes;
+- the flow through detailed placement on the designed floorplan, with placed timing met at the slow corner (runs/placement.rst) and the first stage table with the cloned registers before and after;
+- CI: the sign-off command on lock, design, bench, mutants and coverage, the flow through global placement with its checks, `signoff run --early`, and the floorplan and scan check;
+- the project's own scan shift simulation, four-state reset simulation, reset-domain check and stage table, each seen to fail on a bad input.
+
+Open:
+
+- clock tree synthesis, hold repair, routing, fill and GDS, and therefore the whole sign-off run, IR drop, DRC, LVS and the routed stage table;
+- the grid's Metal5 straps over the standard-cell area: pdngen stopped with PDN-0179 with Metal5 straps parallel to the Metal1 rails, so the rails meet the TopMetal1 straps directly and Metal5 straps run only over the SRAMs;
+- the cell count, 56,433 logic cells against the estimate of about 34,000 (runs/synthesis_size.rst);
+- RTL freeze and the frozen outline.
+
+The design is not signed off. Flat timing across a hierarchy does not apply,
+because the block is a single level.
 
 ## Using the repository
 
