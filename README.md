@@ -39,7 +39,8 @@ below. Each figure names the run and the commit that made it.
 | Utilization | 53% | 51% after placement (cells without fill, plus macros, over the core) | J, 6b1990d |
 | Outline | about 1.5:1, wider than tall | core 1911.84 x 1273.86 um (1.50:1); not frozen yet | J, 6b1990d |
 | Stage slack, R, G and K stages | at most 2.5 ns (routed) | 0.05 to 0.25 ns (placed) | J, 6b1990d |
-| Scan | eight chains, chain 7 hclk, 20 MHz shift | eight chains of 546 to 547 (pclk) and 457 (hclk) flops; the shift simulation passed on the stitched database of an earlier run | stitch of J; scan shift on 3aa11b5 |
+| Scan | eight chains, chain 7 hclk, 20 MHz shift | eight chains of 546 to 547 (pclk) and 457 (hclk) flops, one domain each; every chain shifts its pattern back at 20 MHz | make scan-shift on J, 6b1990d |
+| Reset | no control output unknown after reset | none unknown (four-state Icarus run) | make fourstate, 6b1990d |
 | Static IR drop | 3% per rail | not run | - |
 | Sign-off | SIGNOFF PASS | not run in full; lock, design, bench, mutants, coverage pass; --early gives PARTIAL with sdc, constrained, exceptions passing | CI |
 
