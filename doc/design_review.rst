@@ -48,9 +48,11 @@ R10  high     R1 did not fit one cycle with scan flops.    Floor and normalizati
                                                            first multiply; latency stays 10.
 R11  medium   The SRAM row did not fit the die at 53%.     100 um channel, 10 um gaps, positions        floorplan check in CI; measured
                                                            derived from the core width.                 utilization
-S1   high     A flush asserted asynchronously by the       Flushes are synchronized on assertion too,   bench run reset_sweep (resets in
-              other domain's reset changed a live          pops blocked before pointers clear, and      each cycle of a queue transfer)
-              SRAM's address and data between edges.       the incoming pointer passes one stage more.
+S1   high     A flush asserted asynchronously by the       Flushes are synchronized on assertion too,   scripts/check_reset_domains.tcl
+              other domain's reset changed a live          pops blocked before pointers clear, and      (no path from either reset into
+              SRAM's address and data between edges.       the incoming pointer passes one stage more.  the other domain's reset pins or
+                                                                                                        SRAM inputs); bench run
+                                                                                                        reset_sweep
 S2   high     After a reset of one domain the two copies   Either reset initializes both handshake      bench runs reset_pixel,
               of the control registers disagreed           halves; a pixel reset clears ENABLE on the   reset_fabric, reset_sweep
               indefinitely.                                fabric side; the bundle is sent again.
