@@ -77,7 +77,7 @@ early: stitch
 signoff-ci:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci
 
-ci: model-check signoff-ci ci-flow check-floorplan check-floorplan-fault early
+ci: model-check signoff-ci ci-flow check-floorplan check-floorplan-fault check-resets early
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.hash $(FLOW_BUILD)/1_synth.v
@@ -96,8 +96,8 @@ model-check:
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
 
-check-resets: place
-	CHECK_DB=$(PLACED) $(OPENROAD) scripts/check_reset_domains.tcl
+check-resets: stitch
+	CHECK_DB=$(STITCHED) $(OPENROAD) scripts/check_reset_domains.tcl
 
 # The write register's flops on hresetn must fail the check
 check-resets-fault: stitch
