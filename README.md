@@ -29,8 +29,8 @@ below. Each figure names the run and the commit that made it.
 | Throughput | 2 pixels a cycle | 2.0 (`bench_pixels_per_cycle`) | bench workload, 6b1990d |
 | Latency | at most 19 cycles, the same for every pixel | 10 for every beat (`bench_latency_cycles`) | bench workload, 6b1990d |
 | Frame bus | exactly two pclk stages | two stages (protocol run) | bench, 6b1990d |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | mutants, 90d8795 |
-| Coverage | 90% of lines and branches | 100% of lines, 99.3% of branches | coverage, aac9d43 |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | CI signoff run, 6b1990d |
+| Coverage | 90% of lines and branches | 100% of lines, 99.0% of branches | CI signoff run, 6b1990d |
 | pclk setup, slow corner | 7.27 ns, met after routing | +0.052 ns WNS after placement (estimated parasitics, ideal clocks) | J, 6b1990d |
 | Placement target of this stage | WNS no worse than -0.36 ns | +0.052 ns | J, 6b1990d |
 | Hold, fast corner | met after routing | not run (no clock tree yet) | - |
