@@ -41,5 +41,7 @@ H0  df43380    clones merged (variant)    detailed place -1.071   -12.29 -    - 
 
 * synthesis_size.rst: the first synthesis at both degamma point counts and-         
   the choice of 17 points.
+* mutants.rst: the mutant survivors, the tests added for them and the
+  reasons for those left.
 * placement.rst: the placement runs, what bound timing in each and the RTL
   changes that followed, with the stage table of the last run.
