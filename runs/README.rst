@@ -39,7 +39,7 @@ H0  df43380    clones merged (variant)    detailed place -1.071   -12.29 -    - 
 2 Records
 =========
 
-* synthesis_size.rst: the first synthesis at both degamma point counts and-         
+* synthesis_size.rst: the first synthesis at both degamma point counts and
   the choice of 17 points.
 * mutants.rst: the mutant survivors, the tests added for them and the
   reasons for those left.
