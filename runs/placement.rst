@@ -58,7 +58,7 @@ The table of all runs is in the run table (runs/README.rst).
 
 To measure the clones, run H's RTL was placed once more with one gain
 register and one zone parameter set per lane feeding all three colours
-(build/lead/merged, a variant of rtl/nefta_lane.sv that is not committed).
+(a variant of rtl/nefta_lane.sv built in a scratch folder under build/ and not committed).
 The stage table script (scripts/stage_table.tcl) gives, at the slow corner:
 
 =============================== ====== ======== ====== ========

@@ -16,7 +16,7 @@ map, ABC with the area script at 7.27 ns, slow Liberty) once for each
 accepted point count. The RTL is that of commit 2ec92d1. Logic cells exclude
 buffers and ties, as the specification counts them.
 
-The counts are given below, from build/lead/synth33 and build/lead/synth17
+The counts are given below, from two scratch builds of the synthesis stage
 (reports/1_synth_cells.txt and 1_synth_stat.txt).
 
 =================== ================ ================
