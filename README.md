@@ -75,10 +75,17 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff run signoff/nefta_pcu.toml --only lock,design,bench,mutants,coverage`,
-the model sweeps, the flow through global placement with its constraint,
-macro and supply checks, `signoff run --early` on the placed database, and the
-floorplan and scan check. `make place` runs the flow to detailed placement.
+It runs the model's self-test and sweeps, `signoff run signoff/nefta_pcu.toml
+--only lock,design,bench,mutants,coverage`, the flow through global placement
+with its constraint, macro and supply checks, the floorplan and scan check
+(and its run on a damaged copy, which must fail), the reset-domain check, and
+`signoff run --early` on the stitched database.
+
+Other targets: `make place` runs the flow to detailed placement, `make
+stage-table` and `make picture` report on the placed design, `make
+scan-shift` and `make fourstate` run the scan shift and four-state
+simulations, and each `*-fault` target shows its check failing on a damaged
+input.
 
 The project needs these tools on PATH: `signoff` (the project's sign-off
 command, version 1.6d), Yosys with read_slang, OpenROAD and OpenSTA,
