@@ -19,7 +19,7 @@ SDC      := constraints/nefta_pcu_func.sdc constraints/nefta_pcu_shift.sdc
 PLACED   := $(FLOW_BUILD)/5_detail_place.odb
 STITCHED := $(FLOW_BUILD)/4_2_scan_stitch.odb
 
-.PHONY: synth floorplan scan global-place stitch place clock
+.PHONY: synth floorplan scan global-place stitch place clock global-route detail-route final gds
 .PHONY: ci ci-flow check-floorplan check-floorplan-fault early signoff-ci clean-flow
 
 # ----------------------------------------------------------------
@@ -54,6 +54,26 @@ clock: place
 	@$(STAGE) 6_clock_tree "$(FLOW_BUILD)/5_detail_place.hash flow/lib/clock_tree.tcl flow/nefta_pcu/clock.tcl $(COMMON) $(SDC)" \
 	  $(OPENROAD) flow/lib/clock_tree.tcl
 
+ROUTE := flow/nefta_pcu/route.tcl $(COMMON) $(SDC)
+
+global-route: clock
+	@$(STAGE) 7_global_route "$(FLOW_BUILD)/6_clock_tree.hash flow/lib/global_route.tcl $(ROUTE)" \
+	  $(OPENROAD) flow/lib/global_route.tcl
+
+detail-route: global-route
+	@$(STAGE) 8_detail_route "$(FLOW_BUILD)/7_global_route.hash flow/lib/detail_route.tcl $(ROUTE)" \
+	  $(OPENROAD) flow/lib/detail_route.tcl
+
+final: detail-route
+	@$(STAGE) 9_final "$(FLOW_BUILD)/8_detail_route.hash flow/lib/final.tcl $(ROUTE)" \
+	  $(OPENROAD) flow/lib/final.tcl
+
+FINAL := $(FLOW_BUILD)/9_final
+
+# Streamed again on every call, so the GDS always follows the database
+gds: final
+	flow/lib/stream_gds.sh $(FINAL).def $(FINAL).gds
+
 # ----------------------------------------------------------------
 #  Checks
 # ----------------------------------------------------------------
@@ -87,7 +107,7 @@ clean-flow:
 # ----------------------------------------------------------------
 
 .PHONY: model-check bench check-resets check-resets-fault stage-table stage-table-fault picture
-.PHONY: scan-shift scan-shift-fault fourstate fourstate-fault
+.PHONY: scan-shift scan-shift-fault fourstate fourstate-fault check-topmetal2 check-topmetal2-fault
 
 model-check:
 	python3 model/selftest.py
@@ -144,3 +164,19 @@ stage-table-fault: place
 	sed 's/^set pixel_period  7.27/set pixel_period  14.54/' constraints/nefta_pcu_func.sdc > $(FLOW_BUILD)/fault/slow_clock.sdc
 	! STAGE_SDC=$(FLOW_BUILD)/fault/slow_clock.sdc STAGE_DB=$(PLACED) STAGE_TABLE=$(FLOW_BUILD)/fault/stage_table.txt \
 	  $(OPENROAD) scripts/stage_table.tcl
+
+# ----------------------------------------------------------------
+#  Layout checks
+# ----------------------------------------------------------------
+
+PYTHON_EXE ?= python3
+
+check-topmetal2: gds
+	$(PYTHON_EXE) scripts/check_topmetal2.py $(FINAL).gds
+
+# A copy with one TopMetal2 square in the top cell must fail the check
+check-topmetal2-fault: gds
+	mkdir -p $(FLOW_BUILD)/fault
+	$(PYTHON_EXE) scripts/make_topmetal2_fault.py $(FINAL).gds $(FLOW_BUILD)/fault/topmetal2.gds
+	$(PYTHON_EXE) scripts/check_topmetal2.py $(FLOW_BUILD)/fault/topmetal2.gds > $(FLOW_BUILD)/fault/topmetal2.log; test $$? -eq 1
+	grep '^  134/0 held by cell nefta_pcu: 1$$' $(FLOW_BUILD)/fault/topmetal2.log

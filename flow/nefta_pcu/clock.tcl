@@ -4,6 +4,10 @@
 
 set block [ord::get_db_block]
 
+# Clock nets are routed on Metal4 and Metal5 and estimated as Metal4
+set_routing_layers -signal $signal_min-$signal_max -clock Metal4-Metal5
+set_wire_rc -clock -layer Metal4
+
 # ----------------------------------------------------------------
 #  SRAM clock pins
 # ----------------------------------------------------------------
@@ -14,7 +18,7 @@ set sram_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set iterm [$inst findITerm A_CLK]
-    lappend sram_pins $iterm [$iterm getNet]
+    lappend sram_pins $iterm
     $iterm disconnect
   }
 }
@@ -23,10 +27,65 @@ foreach inst [$block getInsts] {
 #  Trees
 # ----------------------------------------------------------------
 
-# The kit's fanout limit of 8 binds clock nets too, hence clusters of 8
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+# pclk enters at the middle of the west edge. The root buffer lands at the
+# centre of the sinks in the middle band, so the root wire and the balancing
+# buffers on it form the trunk east along that band. Buffers 400 um apart
+# gave the lowest insertion delay and skew of the spacings tried (runs/).
+# The kit's fanout limit of 8 binds clock nets too, hence clusters of 8.
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 -apply_ndr none -repair_clock_nets
+  -distance_between_buffers 400 -apply_ndr none -repair_clock_nets
+
+# ----------------------------------------------------------------
+#  Fanout limit on clock nets
+# ----------------------------------------------------------------
+
+# The tree builder leaves a single buffer on gated nets of 16 and 32 sinks.
+# Their sinks are split into groups of at most 8 that lie near each other,
+# each behind a buffer of its own, to keep the kit's fanout limit of 8.
+proc split_by_location {iterms} {
+  if {[llength $iterms] <= 8} {
+    return [list $iterms]
+  }
+  set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set keyed [lmap iterm $iterms x $xs y $ys {list [expr {$wide ? $x : $y}] $iterm}]
+  set ordered [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+  set half [expr {[llength $ordered] / 2}]
+  return [concat [split_by_location [lrange $ordered 0 $half-1]] [split_by_location [lrange $ordered $half end]]]
+}
+
+set split_master [[ord::get_db] findMaster sg13g2_buf_8]
+set split_count 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} continue
+  set sinks [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
+  if {[llength $sinks] <= 8} continue
+  foreach group [split_by_location $sinks] {
+    set name clksplit_$split_count
+    set buffer [odb::dbInst_create $block $split_master $name]
+    set group_net [odb::dbNet_create $block ${name}_net]
+    $group_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $group_net
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+      $iterm disconnect
+      $iterm connect $group_net
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    incr split_count
+  }
+}
+puts "clock nets split: $split_count buffers added"
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -35,40 +94,45 @@ estimate_parasitics -placement
 #  SRAM branch
 # ----------------------------------------------------------------
 
-# Each SRAM clock pin joins the nearest tree net whose arrival is closest
-# to 0.4 ns before the mean register arrival. The early clock leaves the
-# read path more time and covers the macros' input hold.
-set sram_lead 0.4
+# Each SRAM clock pin joins a net of the ungated pclk tree, the one whose
+# arrival is nearest to 0.4 ns before the mean register arrival, nearer nets
+# winning ties. The early clock leaves the read path more time and covers
+# the macros' input hold. Only nets with a spare fanout slot are taken.
 set register_arrivals {}
 foreach pin [all_registers -clock_pins -clock pclk] {
   lappend register_arrivals [get_property $pin arrival_max_rise]
 }
+set mean_arrival [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+set sram_arrival [expr {$mean_arrival - 0.4}]
 
-set tree_nets {}
+set tree_drivers {}
 foreach inst [$block getInsts] {
-  if {[$inst getSourceType] eq "TIMING" && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-    set output [$inst findITerm X]
-    if {[$output getNet] ne "NULL"} {
-      lappend tree_nets [$output getNet]
-    }
+  if {[regexp {^(clkbuf|delaybuf)_.*_pclk(_regs)?$} [$inst getName]]} {
+    lappend tree_drivers $inst
   }
 }
 
-set mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
-foreach {iterm net} $sram_pins {
+foreach iterm $sram_pins {
   lassign [$iterm getAvgXY] found x y
   set best ""
   set best_cost 1e30
-  foreach tree_net $tree_nets {
-    set driver [lindex [lmap term [$tree_net getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
-    lassign [$driver getAvgXY] found dx dy
-    set arrival [get_property [get_pins [[$driver getInst] getName]/X] arrival_max_rise]
-    set distance [expr {(abs($dx - $x) + abs($dy - $y)) / 1000.0}]
-    set cost [expr {abs($arrival - ($mean - $sram_lead)) + $distance * 0.001}]
+  foreach driver $tree_drivers {
+    set net [[$driver findITerm X] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] > 8} continue
+    lassign [$driver getLocation] driver_x driver_y
+    set arrival [get_property [get_pins [$driver getName]/X] arrival_max_rise]
+    set distance_mm [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / 1.0e6}]
+    set cost [expr {abs($arrival - $sram_arrival) + 0.2 * $distance_mm}]
     if {$cost < $best_cost} {
-      set best $tree_net
+      set best $net
+      set best_arrival $arrival
       set best_cost $cost
     }
   }
-  $iterm connect [expr {$best eq "" ? $net : $best}]
+  if {$best eq ""} {
+    error "no pclk tree net can take [[$iterm getInst] getName]/A_CLK"
+  }
+  $iterm connect $best
+  puts [format "SRAM clock %-50s on %-24s arrival %.3f ns, registers %.3f ns" [[$iterm getInst] getName] \
+    [$best getName] $best_arrival $mean_arrival]
 }

@@ -1,0 +1,40 @@
+# ================================================================
+#  final.tcl  Routed database, DEF, netlist and parasitics
+# ================================================================
+
+source flow/lib/common.tcl
+source flow/nefta_pcu/route.tcl
+
+set ::clock_tree_built 1
+load_stage 8_detail_route
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------
+#  Views
+# ----------------------------------------------------------------
+
+# The database and the DEF are written before extraction, which drops the
+# router's patches
+save_stage 9_final
+write_def $build_dir/9_final.def
+write_verilog -remove_cells [concat $filler_cells $antenna_diode] $build_dir/9_final.v
+write_verilog -include_pwr_gnd -remove_cells $filler_cells $build_dir/9_final_power.v
+
+# ----------------------------------------------------------------
+#  Extraction
+# ----------------------------------------------------------------
+
+# The kit gives one set of extraction rules, so both corners share it
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $build_dir/9_final.spef
+
+# ----------------------------------------------------------------
+#  Reports
+# ----------------------------------------------------------------
+
+report_stage 9_final
+foreach corner [dict keys $corners] {
+  puts [format "%-5s hold  WNS %8.3f ns" $corner [sta::worst_slack -min -scene $corner]]
+}
+report_worst_paths $report_dir/9_final.paths.txt slow 40
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/9_final.electrical.txt
