@@ -180,3 +180,63 @@ check-topmetal2-fault: gds
 	$(PYTHON_EXE) scripts/make_topmetal2_fault.py $(FINAL).gds $(FLOW_BUILD)/fault/topmetal2.gds
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(FLOW_BUILD)/fault/topmetal2.gds > $(FLOW_BUILD)/fault/topmetal2.log; test $$? -eq 1
 	grep '^  134/0 held by cell nefta_pcu: 1$$' $(FLOW_BUILD)/fault/topmetal2.log
+
+# ----------------------------------------------------------------
+#  Routed design
+# ----------------------------------------------------------------
+
+.PHONY: scan-shift-routed stage-table-routed clock-report clock-report-fault outline ir-sources signoff
+
+scan-shift-routed: final
+	tclsh scripts/scan_shift/scan_shift.tcl -db $(FINAL).odb -out build/scan/routed
+
+stage-table-routed: final
+	STAGE_DB=$(FINAL).odb STAGE_SPEF=$(FINAL).spef STAGE_TABLE=$(FLOW_BUILD)/reports/stage_table_routed.txt \
+	  $(OPENROAD) scripts/stage_table.tcl
+
+CLOCK_FLAGS := CLOCK_DB=$(FINAL).odb CLOCK_SPEF_SLOW=$(FINAL).spef CLOCK_SPEF_FAST=$(FINAL).spef
+
+clock-report: final
+	$(CLOCK_FLAGS) CLOCK_REPORT=$(FLOW_BUILD)/reports/clock_report.txt $(OPENROAD) scripts/clock_report.tcl
+
+# A clock-path slew limit of 10 ps must fail the report at the tree pins
+clock-report-fault: final
+	mkdir -p $(FLOW_BUILD)/fault
+	{ cat constraints/nefta_pcu_func.sdc; echo 'set_max_transition 0.010 -clock_path [all_clocks]'; } \
+	  > $(FLOW_BUILD)/fault/clock_slew.sdc
+	! $(CLOCK_FLAGS) CLOCK_SDC_FUNC=$(FLOW_BUILD)/fault/clock_slew.sdc \
+	  CLOCK_REPORT=$(FLOW_BUILD)/fault/clock_report.txt $(OPENROAD) scripts/clock_report.tcl
+	grep -q "^FAIL func slow pclk: .* clock-path slew limit of 0.010 ns" $(FLOW_BUILD)/fault/clock_report.txt
+
+outline: final
+	OUTLINE_DB=$(FINAL).odb OUTLINE_REPORT=$(FLOW_BUILD)/reports/outline.txt $(OPENROAD) scripts/outline.tcl
+
+# ----------------------------------------------------------------
+#  Sign-off
+# ----------------------------------------------------------------
+
+OWN_CHECKS := scan-shift-routed fourstate stage-table-routed clock-report outline check-topmetal2
+
+# Every own check runs even when another fails. A failed check must stand
+# in signoff/pending under its target's name, as must every miss of the
+# sign-off command, whose verdict is then OPEN rather than FAIL.
+signoff: gds
+	@mkdir -p build/signoff/own
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > build/signoff/own/$$check.log 2>&1; then \
+	    echo "own check $$check: pass"; \
+	  else \
+	    echo "own check $$check: FAIL, log in build/signoff/own/$$check.log"; failed="$$failed $$check"; \
+	  fi; \
+	done; \
+	$(SIGNOFF) -j 8 --out build/signoff/full; verdict=$$?; \
+	for check in $$failed; do \
+	  grep -q "^$$check " signoff/pending 2>/dev/null || { echo "own check $$check failed and is not pending"; verdict=1; }; \
+	done; \
+	exit $$verdict
+
+# Feed points of the IR check, committed as signoff/nefta_pcu.power.toml
+ir-sources: floorplan
+	SOURCES_DB=$(FLOW_BUILD)/2_floorplan.odb SOURCES_TOML=signoff/nefta_pcu.power.toml \
+	  $(OPENROAD) scripts/ir_sources.tcl

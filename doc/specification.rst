@@ -367,7 +367,8 @@ start falls inside it. This maps the zone's largest c, 16383 + peak, to about
 16383. For r below 256
 the floor of the reciprocal makes the slope steeper than h / r. The frame
 sequence took 218 cycles with advance high, counted as for the row change,
-before r gained a register of its own, which adds one cycle of latency.
+before r and the zone word written to the memory gained registers of their
+own, which add one cycle of latency each.
 Its reciprocal slots move only with advance, so output stalls lengthen it in
 cycles but not in beats. A frame needs at least 512 beats with DE low between
 its last active line and the first active line of the next frame (the
@@ -603,6 +604,16 @@ are held within 300 ps of the mean arrival, and port budgets count from that
 mean. hclk enters on the north edge above the fabric interface and has a small
 tree of its own.
 
+The tree builder places the pclk root buffer at the centre of the sinks,
+which lies in the middle band, so the wire from the west pin and the
+balancing buffers on it form the trunk. Tree buffers (sg13g2_buf_8 and
+sg13g2_buf_16) are spaced up to 400 um apart, and clock wires are routed on
+Metal4 and Metal5. Each clock gate drives a subtree of its own. A gated net
+that the builder leaves with more than eight sinks is split by location into
+groups of at most eight, each behind an sg13g2_buf_8. Each SRAM clock pin
+joins the net of the ungated tree whose arrival is nearest to 0.4 ns before
+the mean register arrival at the slow corner.
+
 11 Floorplan and power
 ======================
 
@@ -654,3 +665,10 @@ VSS pins. A macro grid of Metal5 straps crosses the SRAMs' Metal4 supply pins
 (VDD, VDDARRAY, VSS). No shape is drawn on TopMetal2, which belongs to the
 chip. Static IR drop stays within 3% per rail with the supply fed at the
 crossings of the chip's TopMetal2 straps.
+
+For the IR check the chip's TopMetal2 straps are taken as horizontal, one of
+each net every 100 um. The first VDD strap lies 50 um above the lower core
+edge and each VSS strap midway between two VDD straps. The block is fed only
+where such a strap crosses one of its TopMetal1 straps of the same net (546
+points on VDD and 504 on VSS), so the drop along the TopMetal1 straps
+between crossings counts.

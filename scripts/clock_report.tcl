@@ -92,8 +92,8 @@ if {![info exists ::env(CLOCK_SCENE)]} {
     puts $channel ""
     puts $channel "$mode mode, $corner corner, parasitics $parasitics"
     puts $channel ""
-    puts $channel [format "  %-*s  %s" $label_width "" \
-      [join [lmap name $clock_names {format "%-*s" $value_width $name}] "  "]]
+    puts $channel [string trimright [format "  %-*s  %s" $label_width "" \
+      [join [lmap name $clock_names {format "%-*s" $value_width $name}] "  "]]]
     foreach row $rows {
       puts $channel [string trimright [format "  %-*s  %s" $label_width [lindex $row 0] \
         [join [lmap value [lrange $row 1 end] {format "%-*s" $value_width $value}] "  "]]]
@@ -248,10 +248,11 @@ foreach name $clock_names {
     set late  [get_property $pin arrival_max_rise]
     set arrival [expr {($early + $late) / 2.0}]
     set inst [get_full_name [$pin instance]]
-    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    set db_inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$db_inst getMaster] isBlock]} {
       dict set srams [get_full_name $pin] $arrival
       lappend sram_bounds $early $late
-      dict set sram_names $inst 1
+      dict set sram_names [$db_inst getName] 1
     } else {
       dict set registers $inst [list [get_full_name $pin] $arrival]
       lappend register_bounds $early $late

@@ -11,6 +11,11 @@ set ceiling  2.5
 
 read_views
 read_db $database
+
+# Extracted parasitics come only from a routed database, whose clocks are built
+if {[info exists ::env(STAGE_SPEF)]} {
+  set ::clock_tree_built 1
+}
 read_sdc [expr {[info exists ::env(STAGE_SDC)] ? $::env(STAGE_SDC) : $sdc_func}]
 source $rc_script
 if {[info exists ::env(STAGE_SPEF)]} {

@@ -2,7 +2,7 @@
 #  nefta_pcu.toml  Sign-off configuration of nefta_pcu
 # ================================================================
 
-include = "signoff/nefta_pcu.limits.toml"
+include = ["signoff/nefta_pcu.limits.toml", "signoff/nefta_pcu.power.toml"]
 design  = "design.json"
 patience = 4
 

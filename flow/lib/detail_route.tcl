@@ -10,9 +10,8 @@ load_stage 7_global_route
 set_routing_layers -signal $route_min-$signal_max -clock $clock_min-$signal_max
 
 proc route_details {} {
-  global route_min signal_max seed route_end_round report_dir
-  detailed_route -bottom_routing_layer $route_min -top_routing_layer $signal_max \
-    -or_seed $seed -droute_end_iter $route_end_round -verbose 1 \
+  global seed route_end_round report_dir
+  detailed_route -or_seed $seed -droute_end_iter $route_end_round -verbose 1 \
     -output_drc $report_dir/8_detail_route.drc.rpt
 }
 

@@ -8,12 +8,14 @@ set clock_min   Metal4
 
 # Share of each layer's tracks held back in global routing. Metal2 is
 # crowded by pin access under the dense west logic, and a crowded Metal2
-# slows the detailed router most.
+# slows the detailed router most. The horizontal layers keep more: with
+# 0.50 on Metal3 and 0.15 on Metal5, 25 edges overflowed where the frame
+# bus channel meets the north and south edges beside the SRAM rows.
 set route_adjustments {
   Metal2 0.65
-  Metal3 0.50
+  Metal3 0.30
   Metal4 0.15
-  Metal5 0.15
+  Metal5 0.05
 }
 
 # ----------------------------------------------------------------
