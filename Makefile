@@ -19,7 +19,7 @@ SDC      := constraints/nefta_pcu_func.sdc constraints/nefta_pcu_shift.sdc
 PLACED   := $(FLOW_BUILD)/5_detail_place.odb
 STITCHED := $(FLOW_BUILD)/4_2_scan_stitch.odb
 
-.PHONY: synth floorplan scan global-place stitch place clock global-route detail-route final gds
+.PHONY: synth floorplan scan global-place stitch place clock global-route detail-route route-eco final gds
 .PHONY: ci ci-flow check-floorplan check-floorplan-fault early signoff-ci clean-flow
 
 # ----------------------------------------------------------------
@@ -64,8 +64,12 @@ detail-route: global-route
 	@$(STAGE) 8_detail_route "$(FLOW_BUILD)/7_global_route.hash flow/lib/detail_route.tcl $(ROUTE)" \
 	  $(OPENROAD) flow/lib/detail_route.tcl
 
-final: detail-route
-	@$(STAGE) 9_final "$(FLOW_BUILD)/8_detail_route.hash flow/lib/final.tcl $(ROUTE)" \
+route-eco: detail-route
+	@$(STAGE) 8_1_eco "$(FLOW_BUILD)/8_detail_route.hash flow/lib/route_eco.tcl $(ROUTE)" \
+	  $(OPENROAD) flow/lib/route_eco.tcl
+
+final: route-eco
+	@$(STAGE) 9_final "$(FLOW_BUILD)/8_1_eco.hash flow/lib/final.tcl $(ROUTE)" \
 	  $(OPENROAD) flow/lib/final.tcl
 
 FINAL := $(FLOW_BUILD)/9_final

@@ -634,16 +634,50 @@ module nefta_zone (
   assign zone_word     = product_zero_q ? NEUTRAL : {knee_seq_q, slope};
 
   // ----------------------------------------------------------------
+  //  Knee update, write stage
+  // ----------------------------------------------------------------
+
+  // The zone word is registered before the memory write, because rounding
+  // by a variable shift and saturating do not fit the cycle after the
+  // multiply ahead of the memory's setup time.
+  logic        word_valid_q;
+  logic        clk_word;
+  logic [29:0] zone_word_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_valid_q <= 1'b0;
+    end else begin
+      word_valid_q <= product_valid_q;
+    end
+  end
+
+  nefta_clock_gate u_gate_word (
+    .clk        (clk),
+    .enable     (product_valid_q | resetting),
+    .test_enable(scan_en),
+    .gated_clk  (clk_word)
+  );
+
+  always_ff @(posedge clk_word or negedge rst_n) begin
+    if (!rst_n) begin
+      zone_word_q <= '0;
+    end else begin
+      zone_word_q <= zone_word;
+    end
+  end
+
+  // ----------------------------------------------------------------
   //  Memory port
   // ----------------------------------------------------------------
 
   // Each zone takes one read and one write. Writes come first because
-  // the slope result is held for one cycle only, and a read goes out
-  // only when its word will find read_q free.
+  // the zone word is held for one cycle only, and a read goes out only
+  // when its word will find read_q free.
   logic [6:0] zone_read_q;
   logic       zone_read;
 
-  assign zone_read = (state_q == ZONES) & (zone_read_q != 7'd96) & ~product_valid_q
+  assign zone_read = (state_q == ZONES) & (zone_read_q != 7'd96) & ~word_valid_q
                    & ~read_pending_q & (~stats_valid_q | stats_move);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -657,7 +691,7 @@ module nefta_zone (
       if (zone_read) begin
         zone_read_q <= zone_read_q + 7'd1;
       end
-      if (product_valid_q) begin
+      if (word_valid_q) begin
         zone_write_q <= zone_write_q + 7'd1;
       end
     end
@@ -682,10 +716,10 @@ module nefta_zone (
       end
 
       ZONES: begin
-        memory_write      = product_valid_q;
+        memory_write      = word_valid_q;
         memory_read       = zone_read;
-        memory_address    = product_valid_q ? {1'b0, zone_write_q} : {1'b1, zone_read_q};
-        memory_write_data = {34'd0, zone_word};
+        memory_address    = word_valid_q ? {1'b0, zone_write_q} : {1'b1, zone_read_q};
+        memory_write_data = {34'd0, zone_word_q};
       end
 
       PARAMS: begin

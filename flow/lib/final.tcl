@@ -6,8 +6,21 @@ source flow/lib/common.tcl
 source flow/nefta_pcu/route.tcl
 
 set ::clock_tree_built 1
-load_stage 8_detail_route
+load_stage 8_1_eco
 set block [ord::get_db_block]
+
+# ----------------------------------------------------------------
+#  Names
+# ----------------------------------------------------------------
+
+# Synthesis names the frame bus's stage-2 flops after the output ports that
+# they drive. A SPEF reader then takes a node of such a port net for a pin
+# of the flop, so the flops get their RTL register name back.
+foreach inst [$block getInsts] {
+  if {[regexp {^fb_out\\\[(\d+)\\\]$} [$inst getName] all bit]} {
+    $inst rename "u_frame_bus.stage2_q\\\[$bit\\\]"
+  }
+}
 
 # ----------------------------------------------------------------
 #  Views
@@ -27,6 +40,7 @@ write_verilog -include_pwr_gnd -remove_cells $filler_cells $build_dir/9_final_po
 # The kit gives one set of extraction rules, so both corners share it
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef $build_dir/9_final.spef
+read_spef $build_dir/9_final.spef
 
 # ----------------------------------------------------------------
 #  Reports

@@ -37,34 +37,46 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_
   -distance_between_buffers 400 -apply_ndr none -repair_clock_nets
 
 # ----------------------------------------------------------------
-#  Fanout limit on clock nets
+#  Gated nets
 # ----------------------------------------------------------------
 
-# The tree builder leaves a single buffer on gated nets of 16 and 32 sinks.
-# Their sinks are split into groups of at most 8 that lie near each other,
-# each behind a buffer of its own, to keep the kit's fanout limit of 8.
-proc split_by_location {iterms} {
-  if {[llength $iterms] <= 8} {
-    return [list $iterms]
-  }
-  set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
-  set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
-  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set keyed [lmap iterm $iterms x $xs y $ys {list [expr {$wide ? $x : $y}] $iterm}]
-  set ordered [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
-  set half [expr {[llength $ordered] / 2}]
-  return [concat [split_by_location [lrange $ordered 0 $half-1]] [split_by_location [lrange $ordered $half end]]]
+# A clock gate (sg13g2_slgcp_1) drives like a size-1 cell, so the tree
+# buffer that it feeds is moved next to it and drives the long wire itself
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set net [[$inst findITerm GCLK] getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
+  if {[llength $loads] != 1} continue
+  set buffer [[lindex $loads 0] getInst]
+  if {![string match clkbuf_* [$buffer getName]]} continue
+  lassign [$inst getLocation] x y
+  $buffer setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
 }
 
-set split_master [[ord::get_db] findMaster sg13g2_buf_8]
-set split_count 0
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} continue
-  set net [[$inst findITerm X] getNet]
-  if {$net eq "NULL"} continue
+# The tree builder leaves a single buffer on some gated nets of 16 and 32
+# sinks spread over up to 570 um, which breaks the kit's fanout limit of 8
+# and leaves slow edges at the far sinks. Their sinks are split by location
+# into groups of at most 8 within 120 um, each behind an sg13g2_buf_8, and
+# the group buffers are split again while more than 8 remain on one net.
+proc split_by_location {iterms span_limit} {
+  set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $iterms] == 1 || ([llength $iterms] <= 8 && $width + $height <= $span_limit)} {
+    return [list $iterms]
+  }
+  set keyed [lmap iterm $iterms x $xs y $ys {list [expr {$width >= $height ? $x : $y}] $iterm}]
+  set ordered [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+  set half [expr {[llength $ordered] / 2}]
+  return [concat [split_by_location [lrange $ordered 0 $half-1] $span_limit] \
+                 [split_by_location [lrange $ordered $half end] $span_limit]]
+}
+
+proc split_net {net span_limit} {
+  global block split_master split_count
   set sinks [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
-  if {[llength $sinks] <= 8} continue
-  foreach group [split_by_location $sinks] {
+  foreach group [split_by_location $sinks $span_limit] {
     set name clksplit_$split_count
     set buffer [odb::dbInst_create $block $split_master $name]
     set group_net [odb::dbNet_create $block ${name}_net]
@@ -83,6 +95,19 @@ foreach inst [$block getInsts] {
     $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
     $buffer setPlacementStatus PLACED
     incr split_count
+  }
+}
+
+set split_master [[ord::get_db] findMaster sg13g2_buf_8]
+set split_count 0
+set split_span  [expr {120 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] <= 9} continue
+  split_net $net $split_span
+  while {[llength [$net getITerms]] > 9} {
+    split_net $net 1e12
   }
 }
 puts "clock nets split: $split_count buffers added"
