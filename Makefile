@@ -107,10 +107,30 @@ clean-flow:
 	rm -rf $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/*.hash $(FLOW_BUILD)/1_synth.v
 
 # ----------------------------------------------------------------
+#  Hand-off views
+# ----------------------------------------------------------------
+
+.PHONY: views
+
+VIEWS     ?= build/views
+VIEW_FROM := VIEW_DB=$(FINAL).odb VIEW_SPEF=$(FINAL).spef
+
+# The timing models are written one corner a session
+views: final gds
+	@mkdir -p $(VIEWS)
+	VIEW_KIND=lef VIEW_DB=$(FINAL).odb VIEW_OUT=$(VIEWS)/nefta_pcu.lef $(OPENROAD) flow/lib/views.tcl
+	VIEW_KIND=liberty VIEW_CORNER=slow $(VIEW_FROM) VIEW_OUT=$(VIEWS)/nefta_pcu_slow.lib $(OPENROAD) flow/lib/views.tcl
+	VIEW_KIND=liberty VIEW_CORNER=fast $(VIEW_FROM) VIEW_OUT=$(VIEWS)/nefta_pcu_fast.lib $(OPENROAD) flow/lib/views.tcl
+	cp $(FINAL).v $(VIEWS)/nefta_pcu.v
+	cp $(FINAL).spef $(VIEWS)/nefta_pcu.spef
+	cp $(FINAL).gds $(VIEWS)/nefta_pcu.gds
+	cp constraints/nefta_pcu_func.sdc $(VIEWS)/nefta_pcu.sdc
+
+# ----------------------------------------------------------------
 #  Model, bench and project checks
 # ----------------------------------------------------------------
 
-.PHONY: model-check bench check-resets check-resets-fault stage-table stage-table-fault picture
+.PHONY: model-check bench check-resets check-resets-fault stage-table stage-table-fault picture picture-routed
 .PHONY: scan-shift scan-shift-fault fourstate fourstate-fault check-topmetal2 check-topmetal2-fault
 
 model-check:
@@ -135,6 +155,10 @@ picture: place
 	PICTURE_DB=$(PLACED) PICTURE_BOXES=$(FLOW_BUILD)/reports/placed_boxes.txt $(OPENROAD) scripts/dump_placement.tcl
 	klayout -zz -r scripts/layout_picture.py -rd boxes=$(FLOW_BUILD)/reports/placed_boxes.txt \
 	  -rd png=$(FLOW_BUILD)/reports/placed.png
+
+picture-routed: gds
+	mkdir -p $(FLOW_BUILD)/reports
+	klayout -zz -r scripts/gds_picture.py -rd gds=$(FINAL).gds -rd png=$(FLOW_BUILD)/reports/routed.png -rd width=900
 
 # ----------------------------------------------------------------
 #  Scan shift and four-state simulations

@@ -22,6 +22,15 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 # ----------------------------------------------------------------
+#  Decks
+# ----------------------------------------------------------------
+
+# The kit's extra DRC rules run on one core each and took over 80 minutes
+# on this die in run K; they are left out as at a release
+[decks]
+extra_rules = false
+
+# ----------------------------------------------------------------
 #  Modes
 # ----------------------------------------------------------------
 

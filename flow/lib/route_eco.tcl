@@ -40,13 +40,38 @@ repair_timing -hold -hold_margin 0.05 -setup_margin $setup_margin \
   -max_buffer_percent $max_buffer_share -match_cell_footprint
 detailed_placement
 
-# Every net on a new, moved or resized cell loses its detailed wires and is
-# routed again
-set touched {}
+# Every net on a new, moved or resized cell, or on a cell beside one, loses
+# its detailed wires and is routed again. Reused wires into the SRAM pins
+# hold off-grid steps that the router cannot read back (DRT-1010), so the
+# nets on macro pins are routed again as well.
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $placed $name] &&
       [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  dict set changed $name $inst
+}
+set reach [expr {3 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set rows {}
+foreach inst [dict values $changed] {
+  set box [$inst getBBox]
+  dict lappend rows [expr {[$box yMin] / $reach}] [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
+}
+set touched {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set near [expr {[[$inst getMaster] isBlock] || [dict exists $changed [$inst getName]]}]
+  set row [expr {[$box yMin] / $reach}]
+  foreach key [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+    if {$near || ![dict exists $rows $key]} continue
+    foreach span [dict get $rows $key] {
+      if {[$box xMax] >= [lindex $span 0] && [$box xMin] <= [lindex $span 1]} {
+        set near 1
+        break
+      }
+    }
+  }
+  if {!$near} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -64,16 +89,41 @@ puts "ECO nets to route again: [dict size $touched]"
 global_route -end_incremental -congestion_report_file $report_dir/8_1_eco.congestion.rpt
 
 # ----------------------------------------------------------------
-#  Antennas, fill and routes
+#  Fill, routes and antennas
 # ----------------------------------------------------------------
 
-repair_antennas $antenna_diode -iterations $antenna_rounds -ratio_margin $antenna_margin
 filler_placement $filler_cells
 check_placement -verbose
 global_connect
 
-detailed_route -or_seed $seed -droute_end_iter $route_end_round -verbose 1 \
-  -output_drc $report_dir/8_1_eco.drc.rpt
+proc route_details {} {
+  global seed route_end_round report_dir
+  detailed_route -or_seed $seed -droute_end_iter $route_end_round -verbose 1 \
+    -output_drc $report_dir/8_1_eco.drc.rpt
+}
+
+# Should the router still refuse a reused wire, every signal net is routed
+# again from its global route
+if {[catch route_details message]} {
+  puts "ECO route stopped ($message); all signal wires are routed again"
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  route_details
+}
+
+set round 0
+while {[check_antennas] > 0 && $round < $antenna_reroutes} {
+  remove_fillers
+  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
+  filler_placement $filler_cells
+  global_connect
+  route_details
+  incr round
+}
 check_antennas -report_file $report_dir/8_1_eco.antennas.txt
 
 save_stage 8_1_eco
