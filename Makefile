@@ -74,8 +74,11 @@ final: route-eco
 
 FINAL := $(FLOW_BUILD)/9_final
 
-# Streamed again on every call, so the GDS always follows the database
+# The DEF is written anew whenever the final stage runs, and the GDS follows it
 gds: final
+	@$(MAKE) --no-print-directory $(FINAL).gds
+
+$(FINAL).gds: $(FINAL).def
 	flow/lib/stream_gds.sh $(FINAL).def $(FINAL).gds
 
 # ----------------------------------------------------------------
@@ -213,10 +216,11 @@ check-topmetal2-fault: gds
 #  Routed design
 # ----------------------------------------------------------------
 
-.PHONY: scan-shift-routed stage-table-routed clock-report clock-report-fault outline ir-sources signoff
+.PHONY: scan-shift-routed stage-table-routed clock-report clock-report-fault outline ir-sources check-ir-sources check-ir-sources-fault signoff
 
 scan-shift-routed: final
-	tclsh scripts/scan_shift/scan_shift.tcl -db $(FINAL).odb -out build/scan/routed
+	tclsh scripts/scan_shift/scan_shift.tcl -db $(FINAL).odb -renames $(FLOW_BUILD)/reports/9_final.renamed.txt \
+	  -out build/scan/routed
 
 stage-table-routed: final
 	STAGE_DB=$(FINAL).odb STAGE_SPEF=$(FINAL).spef STAGE_TABLE=$(FLOW_BUILD)/reports/stage_table_routed.txt \
@@ -243,7 +247,7 @@ outline: final
 #  Sign-off
 # ----------------------------------------------------------------
 
-OWN_CHECKS := scan-shift-routed fourstate stage-table-routed clock-report outline check-topmetal2
+OWN_CHECKS := check-ir-sources scan-shift-routed fourstate stage-table-routed clock-report outline check-topmetal2
 
 # Every own check runs even when another fails. A failed check must stand
 # in signoff/pending under its target's name, as must every miss of the
@@ -268,3 +272,15 @@ signoff: gds
 ir-sources: floorplan
 	SOURCES_DB=$(FLOW_BUILD)/2_floorplan.odb SOURCES_TOML=signoff/nefta_pcu.power.toml \
 	  $(OPENROAD) scripts/ir_sources.tcl
+
+# The committed feed points must be those of the floorplan just built
+check-ir-sources: floorplan
+	SOURCES_DB=$(FLOW_BUILD)/2_floorplan.odb SOURCES_TOML=$(FLOW_BUILD)/reports/power_sources.toml \
+	  $(OPENROAD) scripts/ir_sources.tcl
+	cmp $(FLOW_BUILD)/reports/power_sources.toml signoff/nefta_pcu.power.toml
+
+# A committed copy with one feed point moved must fail the comparison
+check-ir-sources-fault: check-ir-sources
+	mkdir -p $(FLOW_BUILD)/fault
+	sed '0,/TopMetal1", [0-9.]*, 61.340/s//TopMetal1", 1.000, 61.340/' signoff/nefta_pcu.power.toml > $(FLOW_BUILD)/fault/power.toml
+	! cmp -s $(FLOW_BUILD)/reports/power_sources.toml $(FLOW_BUILD)/fault/power.toml

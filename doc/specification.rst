@@ -669,6 +669,6 @@ crossings of the chip's TopMetal2 straps.
 For the IR check the chip's TopMetal2 straps are taken as horizontal, one of
 each net every 100 um. The first VDD strap lies 50 um above the lower core
 edge and each VSS strap midway between two VDD straps. The block is fed only
-where such a strap crosses one of its TopMetal1 straps of the same net (546
-points on VDD and 504 on VSS), so the drop along the TopMetal1 straps
-between crossings counts.
+where such a strap crosses one of its TopMetal1 straps of the same net (533
+points on VDD and 504 on VSS in the frozen floorplan), so the drop along the
+TopMetal1 straps between crossings counts.

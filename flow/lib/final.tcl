@@ -16,11 +16,15 @@ set block [ord::get_db_block]
 # Synthesis names the frame bus's stage-2 flops after the output ports that
 # they drive. A SPEF reader then takes a node of such a port net for a pin
 # of the flop, so the flops get their RTL register name back.
+set renamed [open $report_dir/9_final.renamed.txt w]
 foreach inst [$block getInsts] {
   if {[regexp {^fb_out\\\[(\d+)\\\]$} [$inst getName] all bit]} {
+    set old_name [$inst getName]
     $inst rename "u_frame_bus.stage2_q\\\[$bit\\\]"
+    puts $renamed [list $old_name [$inst getName]]
   }
 }
+close $renamed
 
 # ----------------------------------------------------------------
 #  Views

@@ -33,11 +33,58 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-repair_design -match_cell_footprint
-repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_share \
-  -repair_tns 100 -match_cell_footprint
-repair_timing -hold -hold_margin 0.05 -setup_margin $setup_margin \
-  -max_buffer_percent $max_buffer_share -match_cell_footprint
+repair_design
+
+# Nets that the router took round an SRAM keep slow edges after repair,
+# because the repair buffers them by their Steiner length. Each net whose
+# slew at the slow corner exceeds 1.6 ns (the Liberty limit is 2.5 ns, and
+# sign-off extracts 12% more capacitance there) gets an sg13g2_buf_8 beside
+# its driver, which then drives only the short wire to it.
+set_max_transition 1.6 [current_design]
+report_check_types -max_slew -violators > $report_dir/8_1_eco.slew.txt
+set slow_nets {}
+set channel [open $report_dir/8_1_eco.slew.txt]
+while {[gets $channel line] >= 0} {
+  if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line all instance_name pin_name]} continue
+  set inst [$block findInst $instance_name]
+  if {$inst eq "NULL"} continue
+  set net [[$inst findITerm $pin_name] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 2} continue
+  dict set slow_nets [$net getName] $net
+}
+close $channel
+set_max_transition 10 [current_design]
+
+set slow_master [[ord::get_db] findMaster sg13g2_buf_8]
+set slow_count 0
+dict for {name net} $slow_nets {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} continue
+  set buffer [odb::dbInst_create $block $slow_master eco_slew_$slow_count]
+  set buffered [odb::dbNet_create $block eco_slew_${slow_count}_net]
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver} {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  lassign [[$driver getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr slow_count
+}
+puts "ECO buffers on slow nets: $slow_count"
+global_connect
+
+repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_share -repair_tns 100
+repair_timing -hold -hold_margin 0.05 -setup_margin $setup_margin -max_buffer_percent $max_buffer_share
 detailed_placement
 
 # Every net on a new, moved or resized cell, or on a cell beside one, loses

@@ -9,6 +9,7 @@ set options [dict create \
   -db      $build_dir/4_2_scan_stitch.odb \
   -netlist "" \
   -chains  $report_dir/scan_chains.txt \
+  -renames "" \
   -out     build/scan]
 foreach {key value} $argv {
   if {![dict exists $options $key]} {
@@ -200,13 +201,32 @@ proc clock_of {net} {
 #  Chain report
 # ----------------------------------------------------------------
 
+# Flops renamed after stitching (old and new name a line) keep their place
+set renamed [dict create]
+set rename_file [dict get $options -renames]
+if {$rename_file ne ""} {
+  if {![file exists $rename_file]} {
+    fault "rename list $rename_file is missing"
+  } else {
+    foreach line [split [read_text $rename_file] \n] {
+      if {[llength $line] == 2} {
+        dict set renamed [plain [lindex $line 0]] [plain [lindex $line 1]]
+      }
+    }
+  }
+}
+proc current_name {name} {
+  expr {[dict exists $::renamed $name] ? [dict get $::renamed $name] : $name}
+}
+
 set chain_report [dict get $options -chains]
 set expected [dict create]
 if {[file exists $chain_report]} {
   foreach line [lrange [split [read_text $chain_report] \n] 1 end] {
     if {[llength $line] == 5} {
       lassign $line index clock flops first last
-      dict set expected $index [dict create clock $clock flops $flops first [plain $first] last [plain $last]]
+      dict set expected $index [dict create clock $clock flops $flops \
+        first [current_name [plain $first]] last [current_name [plain $last]]]
     }
   }
 }
