@@ -625,6 +625,23 @@ about 0.62 mm2 of standard cells after scan, clock tree and repair, 53%
 utilization gives a core of 1.906 mm2, which is 1,691 x 1,127 um at 1.5:1. The
 outline is set at RTL freeze from the measured area.
 
+The RTL was frozen with the first routed pass (run L in the run table). Its
+routed design holds 931,734 um2 of standard cells without fill (antenna
+diodes included) and 390,111 um2 of macros, 1,321,846 um2 in all. At 53%
+utilization in a 1.5:1 rectangle, with the core rounded up to the site and
+row grid, the frozen outline is:
+
+============ ============ ============ ==============
+Outline      Width um     Height um    Area um2
+============ ============ ============ ==============
+Core         1,934.40     1,292.76     2,500,715
+Die          1,954.40     1,312.76     2,565,658
+============ ============ ============ ==============
+
+The die adds a 10 um margin on each side. Run L itself was placed on a
+core of 1,898.40 x 1,262.52 um (55.2%), sized before synthesis from the
+estimated growth.
+
 A row of three regamma SRAMs with 10 um gaps is 3 x 416.64 + 2 x 10 = 1,270 um.
 With the 100 um frame-bus channel this leaves a west strip of 321 um at the
 planned core width. Below about 0.61 mm2 of cells the strip falls under 300 um,

@@ -11,11 +11,11 @@ Nefta-PCU runs
 
 Every run below is the flow of this repository on the full-size design, with
 scan flops and clock gates in, timed at the slow corner (1.08 V, 125 C) with
-5% derates and 220 ps of setup uncertainty, on parasitics estimated from
-placement. No run has reached clock tree synthesis or routing, so hold,
-overflow and DRC counts do not exist yet (marked "-"). Run J placed
-852,946 um2 of standard cells and 390,111 um2 of macros, 51% of the core
-(1911.84 x 1273.86 um).
+5% derates and 220 ps of setup uncertainty. Runs A to J stopped after
+detailed placement and were timed on parasitics estimated from placement;
+hold, overflow and DRC counts do not exist for them (marked "-"). Runs K and
+L were routed to GDS and went through the whole sign-off run, whose figures
+(extracted parasitics, hold at the fast corner) the table gives for them.
 
 The runs are listed in order below.
 
@@ -34,6 +34,9 @@ H   df43380    R1 normalize, lookup at P0 detailed place -0.457   -3.50  -    - 
 I   95280af    D1 weight, lane 0 mux      detailed place -0.595   -1.80  -    -        -   -        placement
 J   6b1990d    seed lookup back in R1     detailed place +0.052   0.00   -    -        -   0.853    placement
 H0  df43380    clones merged (variant)    detailed place -1.071   -12.29 -    -        -   0.887    placement
+K   6b1990d    first clock tree and route GDS            -1.233   -12.49 -1.13 0       1   0.930    routing
+L   6226ce8    zone word register, tree   GDS            -0.705   -8.85  +0.04 0       0   0.932    routing
+               fixes, routed ECO
 === ========== ========================== ============== ======== ====== ==== ======== === ======== ==============
 
 2 Records
@@ -45,3 +48,13 @@ H0  df43380    clones merged (variant)    detailed place -1.071   -12.29 -    - 
   reasons for those left.
 * placement.rst: the placement runs, what bound timing in each and the RTL
   changes that followed, with the stage table of the last run.
+* clock_tree.rst: the clock tree trials on the run J placement and the
+  settings taken from them.
+* routing.rst: runs K and L from the clock tree to GDS, their sign-off runs
+  and own checks, and the fixes between them.
+
+Run K's hold figure is at the slow corner, where its beat-pipe clock arrived
+late; its overflow is that of the second global route (the first overflowed
+on 25 edges). Area is standard cells without fill. Run L's flow is that of
+commit 31183d3; runs/routed.png and runs/stage_table_routed.txt come from it,
+and runs/signoff.csv holds its recorded sign-off figures.

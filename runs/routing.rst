@@ -96,3 +96,95 @@ clock-report        fail, pix_out_data0[1] 0.300 ns from the mean
                     arrival at the slow corner, pclk skew 2.516 ns
 fourstate           pass
 =================== =====================================================
+
+2 Run L: frozen RTL with the fixes of run K
+===========================================
+
+Run L took the RTL of commit 6226ce8 (the zone word registered before the
+memory write) from synthesis to GDS with the flow of commit 31183d3. Its
+clock stage placed each gate's tree buffer beside the gate and split 13
+gated nets into 111 groups of at most 8 sinks within 120 um. A routed ECO
+stage followed detailed routing: extraction, repair on the extracted
+parasitics, reroute of the changed nets, antenna rounds and fill.
+
+2.1 Flow figures
+----------------
+
+================== ============ ============ =======================================
+Stage              Slow WNS ns  Slow TNS ns  Note
+================== ============ ============ =======================================
+5_detail_place     -1.012       -2.88        lane 1 G1 blue, placement estimate
+6_clock_tree       -0.692       -3.89        hold met at both corners
+7_global_route     -0.936       -54.48       no overflow; hold +0.016 ns fast
+8_1_eco, before    -0.420       -3.21        nominal extraction
+9_final            -0.459       -2.43        nominal extraction
+================== ============ ============ =======================================
+
+Detailed routing ended with 2 violations after 64 rounds and 33 antenna
+nets, and two antenna rounds left none. The ECO's first detailed route
+stopped on reused wires into off-grid SRAM and port pins:
+
+.. code-block:: text
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(556.8, 0.84) end=(555.84, 49.98), layer Metal5 on net fb_out[15]
+   ECO route stopped (DRT-1010); all signal wires are routed again
+
+The full reroute from the global routes ended with no violation; three
+frame-bus input nets kept antenna ratios over the limit.
+
+2.2 Sign-off of run L
+---------------------
+
+Twenty-four checks passed, DRC (main rules, 0 markers), LVS, routing,
+equivalence, gate simulation, power (31.25 mW) and mutants among them.
+
+.. code-block:: text
+
+   FAIL  slack        setup/func/slow_1p08V_125C: -0.70527 ns, u_lane1.linear[2]/Q to u_lane1.compensated_b[12]/D; 71 of 9032 endpoints miss
+   FAIL  electrical   slew/func/slow_1p08V_125C: 56 pins over; worst _144963_/C 4.48 ns (at most 2.507)
+   FAIL  clocks       slew/func/typ_1p20V_25C: 469.61 ps (at most 150), u_zone.step_q[3]/CLK; 7 of 4316 pins over
+   FAIL  antenna      3 nets: fb_in[10], fb_in[69], fb_in[78], ratio up to 253.01
+   ERROR ir           drop/VDD: power.sources: ['TopMetal1', 1913.88, 61.34] lies on no wire of VDD
+   PASS  ir           drop/VSS: 0.069 % (at most 3)
+
+Hold, removal and the parasitics, power and clock-gate faults of run K are
+gone. The worst slow nets now run from cells above the zone memory to cells
+below it: an o21ai_1 at (1480, 711) drives one load at (1479, 551), 160 um
+of half-perimeter, and the route goes round the macro's west end because
+the macro blocks Metal1 to Metal4 over 784 um of the middle band. The ECO's
+repair buffered 15 such nets by their Steiner length and left the rest. The
+VDD feed points had been generated from run K's floorplan, whose core was
+10 um wider.
+
+2.3 Own checks of run L
+-----------------------
+
+=================== =====================================================
+Check               Result
+=================== =====================================================
+check-topmetal2     pass
+outline             pass; 53% outline core 1934.40 x 1292.76 um, die
+                    1954.40 x 1312.76 um (2,565,658 um2)
+stage-table-routed  pass (no stage over 2.5 ns); lane 1 G1 at -0.459 ns
+                    and K1 at -0.118 ns on nominal extraction
+scan-shift-routed   fail: all eight chains shifted their pattern, then the
+                    comparison with the stitch report stopped on chain 0's
+                    first flop, renamed from fb_out[10] to
+                    u_frame_bus.stage2_q[10]
+clock-report        fail: 7 pclk port registers over 300 ps from the mean
+                    at the slow corner, farthest u_zone.zone_read_q[6] at
+                    0.382 ns; pclk skew 0.622 ns; SRAM lead 0.06 to 0.52 ns
+fourstate           pass
+=================== =====================================================
+
+2.4 Follow-up
+-------------
+
+Commit 10143e6 puts an sg13g2_buf_8 beside the driver of every net whose
+slew at the slow corner exceeds 1.6 ns after the ECO's repair, lets the ECO
+resize cells across footprints, generates the VDD and VSS feed points from
+the frozen floorplan and checks them in make signoff, and applies the
+renames in the scan shift comparison. That run had not completed when this
+record was written. The zone memory's position in the middle band, which
+all of the remaining slow nets and clock leaves cross, is the floorplan
+question left open.

@@ -12,61 +12,76 @@ and sets each zone's knee in vertical blanking, and an AHB-Lite slave on a
 queue. The block is hardened flat on IHP SG13G2 with seven SRAM macros, full
 scan in eight chains and clock gating.
 
-![Placed nefta_pcu: SRAMs grey, lane 0 flops blue, lane 1 green, zone unit orange, fabric side teal, frame bus red, other cells light grey](runs/placed.png)
+![Routed nefta_pcu: Metal3 red, Metal4 green, TopMetal1 straps white, SRAM macros outlined](runs/routed.png)
 
-*The placed block of run J (commit 6b1990d), 1932 x 1297 um: lane 0's regamma
-SRAMs along the north edge, lane 1's along the south edge, the zone memory in
-the middle band, the frame-bus channel west of the SRAM rows. Flops are
-coloured by unit; combinational cells, which lose their unit in flat
-synthesis, are light grey.*
+*The routed block of run L (RTL of commit 6226ce8, flow of commit 31183d3),
+1918.56 x 1285.20 um: lane 0's regamma SRAMs along the north edge, lane 1's
+along the south edge, the zone memory in the middle band, the frame-bus
+channel west of the SRAM rows, and the vertical TopMetal1 supply straps.*
 
 The targets of the specification are listed against the measured results
-below. Each figure names the run and the commit that made it.
+below. Unless a row says otherwise, the figures come from the whole
+sign-off run on run L and the project's own checks on the same database.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Source |
 |---|---|---|---|
-| Function | bit-exact against the model | 12 of 12 bench runs bit-exact | bench, 6b1990d |
-| Throughput | 2 pixels a cycle | 2.0 (`bench_pixels_per_cycle`) | bench workload, 6b1990d |
-| Latency | at most 19 cycles, the same for every pixel | 10 for every beat (`bench_latency_cycles`) | bench workload, 6b1990d |
-| Frame bus | exactly two pclk stages | two stages (protocol run) | bench, 6b1990d |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | CI signoff run, 6b1990d |
-| Coverage | 90% of lines and branches | 100% of lines, 99.0% of branches | CI signoff run, 6b1990d |
-| pclk setup, slow corner | 7.27 ns, met after routing | +0.052 ns WNS after placement (estimated parasitics, ideal clocks) | J, 6b1990d |
-| Placement target of this stage | WNS no worse than -0.36 ns | +0.052 ns | J, 6b1990d |
-| Hold, fast corner | met after routing | not run (no clock tree yet) | - |
-| Cells | about 34,000 (estimate) | 56,433 logic cells at 17 points (buffers and ties aside) | synthesis of J, 6b1990d |
-| Macros | seven SRAMs, 390,000 um2 at least | seven, 390,111 um2 | J, 6b1990d |
-| Utilization | 53% | 51% after placement (cells without fill, plus macros, over the core) | J, 6b1990d |
-| Outline | about 1.5:1, wider than tall | core 1911.84 x 1273.86 um (1.50:1); not frozen yet | J, 6b1990d |
-| Stage slack, R, G and K stages | at most 2.5 ns (routed) | 0.05 to 0.25 ns (placed) | J, 6b1990d |
-| Scan | eight chains, chain 7 hclk, 20 MHz shift | eight chains of 546 to 547 (pclk) and 457 (hclk) flops, one domain each; every chain shifts its pattern back at 20 MHz | make scan-shift on J, 6b1990d |
-| Reset | no control output unknown after reset | none unknown (four-state Icarus run) | make fourstate, 6b1990d |
-| Static IR drop | 3% per rail | not run | - |
-| Sign-off | SIGNOFF PASS | not run in full; lock, design, bench, mutants, coverage pass; --early gives PARTIAL with sdc, constrained, exceptions passing | CI |
+| Function | bit-exact against the model | 12 of 12 bench runs bit-exact on the RTL; gate simulation passes on the synthesized and the routed netlist | sign-off bench, gatesim |
+| Throughput | 2 pixels a cycle | 2.0 (`bench_pixels_per_cycle`) | sign-off bench |
+| Latency | at most 19 cycles, the same for every pixel | 10 for every beat | sign-off bench |
+| Frame bus | exactly two pclk stages | two stages (protocol run) | sign-off bench |
+| Mutants | 85% of 30, 70% of 20 in control | 90%, 95% in control | sign-off mutants |
+| Coverage | 90% of lines and branches | 100% of lines, 99.0% of branches | sign-off coverage |
+| pclk setup, slow corner | met at 7.27 ns | **-0.705 ns WNS**, 71 endpoints, TNS -8.85 ns | sign-off slack |
+| Setup, typical and fast | met | +1.628 ns, +2.382 ns | sign-off slack |
+| Hold, every corner | met | +0.041 ns fast, +0.103 ns typical, +0.197 ns slow | sign-off slack |
+| Scan shift mode | met at 20 MHz | setup +4.047 ns, hold +0.041 ns | sign-off slack |
+| Stage slack, R, G and K stages | at most 2.5 ns, routed | -0.459 to +0.982 ns, none over 2.5 ns | make stage-table-routed |
+| Clock tree | port registers within 300 ps of the mean | **0.382 ns** (zone read registers, slow corner); pclk skew 0.622 ns, insertion 1.80 ns | make clock-report |
+| Clock-pin slew | 150 ps at typical | **469.6 ps**, 7 of 4,316 pins | sign-off clocks |
+| Electrical | Liberty and SDC limits | **56 slew and 6 capacitance pins over** at the slow corner | sign-off electrical |
+| Cells | about 34,000 (estimate) | 55,331 logic cells, 71,083 placed cells | sign-off size, placement |
+| Macros | seven SRAMs, 390,000 um2 at least | seven, 390,111 um2 | sign-off goals |
+| Utilization | 53% | 55.2% of a 1898.40 x 1262.52 um core | sign-off placement |
+| Outline | 1.5:1, wider than tall, at 53% | frozen at die 1954.40 x 1312.76 um (core 1934.40 x 1292.76 um) | make outline |
+| Routing | signals on Metal1 to Metal5, no TopMetal2 | 0 router violations, wires up to Metal5, no TopMetal2 shape | sign-off routing, make check-topmetal2 |
+| DRC, LVS | clean | 0 markers (main rules), LVS clean | sign-off drc, lvs |
+| Antennas | clean | **3 nets over** (ratio up to 253 against 200) | sign-off antenna |
+| Static IR drop | 3% per rail | VSS 0.069%; **VDD not computed** (feed points of an older floorplan) | sign-off ir |
+| Power | - | 31.25 mW in the sustained workload | sign-off power |
+| Scan | eight chains, chain 7 hclk, 20 MHz shift | eight chains of 551 to 552 (pclk) and 457 (hclk) flops, each shifts its pattern back | make scan-shift-routed |
+| Reset | no control output unknown after reset | none unknown (four-state Icarus run) | make fourstate |
+| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 24 checks pass, antenna, ir, slack, clocks and electrical fail | signoff run, run L |
 
 ## Status
 
-The figures above come from commit 6b1990d unless a row names another.
+The RTL is frozen at commit 6226ce8. Later RTL changes need a reason from a
+report, a review or a failing test. The figures above come from run L, whose
+flow is that of commit 31183d3; runs/routing.rst records it with the earlier
+routed run K.
 
 Closed:
 
 - the specification, the interface specification and the design review table (doc/);
 - the bit-exact reference model with its sweeps, the photograph fixtures and the generated cases;
-- the full RTL at full size, DEGAMMA_POINTS 17 (the nearer of 33 and 17 to the planned size, runs/synthesis_size.rst);
+- the full RTL at full size, DEGAMMA_POINTS 17, frozen;
 - the self-checking testbench, including the sustained BMP workload, resets alone and together at their minimum lengths and in each cycle of a transfer, and a test for every review finding;
 - constraints for the functional and scan shift modes;
-- the flow through detailed placement on the designed floorplan, with placed timing met at the slow corner (runs/placement.rst) and the first stage table with the cloned registers before and after;
-- CI: the sign-off command on lock, design, bench, mutants and coverage, the flow through global placement with its checks, `signoff run --early`, and the floorplan and scan check;
-- the project's own scan shift simulation, four-state reset simulation, reset-domain check and stage table, each seen to fail on a bad input.
+- the flow from synthesis to GDS: floorplan, scan, placement, clock trees, global and detailed routing, antenna repair, a routed ECO stage on extracted parasitics, fill and GDS, with `make signoff` running the whole sign-off and the project's own checks;
+- CI: the sign-off command on lock, design, bench, mutants and coverage, the flow through global placement with its checks, `signoff run --early`, and the floorplan and scan check.
 
-Open:
+Open, each with its row in signoff/pending:
 
-- clock tree synthesis, hold repair, routing, fill and GDS, and therefore the whole sign-off run, IR drop, DRC, LVS and the routed stage table;
+- setup at the slow corner (-0.705 ns), slew and capacitance violations, and the clock-pin slew: most of them sit on zone-unit nets and clock leaves that the router took round the zone memory, which blocks Metal1 to Metal4 across 784 um of the middle band. The routed ECO of commit 10143e6 buffers such nets and has not yet completed a run;
+- three antenna violations on frame-bus inputs;
+- the VDD IR drop, whose feed points are now generated for the frozen floorplan and compared with it by `make signoff`;
+- the routed scan shift's report comparison, which the renamed frame-bus flops stopped in run L (every chain shifted correctly);
 - the grid's Metal5 straps over the standard-cell area: pdngen stopped with PDN-0179 with Metal5 straps parallel to the Metal1 rails, so the rails meet the TopMetal1 straps directly and Metal5 straps run only over the SRAMs;
-- the cell count, 56,433 logic cells against the estimate of about 34,000 (runs/synthesis_size.rst);
-- RTL freeze and the frozen outline.
+- the cell count, 55,331 logic cells against the estimate of about 34,000 (runs/synthesis_size.rst);
+- the floorplan at the frozen outline, which is 1.8% wider and 2.4% taller than run L's.
 
-The design is not signed off. Flat timing across a hierarchy does not apply,
+The design is not signed off. The sign-off configuration leaves out the
+kit's extra DRC rules, as a release run does over 10,000 cells; run K ran
+them, and they found nothing. Flat timing across a hierarchy does not apply,
 because the block is a single level.
 
 ## Using the repository
@@ -81,10 +96,20 @@ with its constraint, macro and supply checks, the floorplan and scan check
 (and its run on a damaged copy, which must fail), the reset-domain check, and
 `signoff run --early` on the stitched database.
 
-Other targets: `make place` runs the flow to detailed placement, `make
-stage-table` and `make picture` report on the placed design, `make
-scan-shift` and `make fourstate` run the scan shift and four-state
-simulations, and each `*-fault` target shows its check failing on a damaged
+`make signoff` rebuilds the block from the checkout to GDS (stages 1_synth
+to 9_final, each rerun only when its inputs change) and runs the whole
+`signoff run signoff/nefta_pcu.toml` together with the project's own checks:
+the IR feed points against the floorplan, the routed scan shift, the
+four-state run, the routed stage table, the clock report (skew, insertion
+delay, port registers and clock-pin slew for each clock, mode and corner),
+the outline and utilization, and the TopMetal2 check. It takes about two and a half
+hours at 8 threads. A failing own check must stand in signoff/pending under
+its target's name.
+
+Other targets: `make gds` and `make views` build the hand-off views (GDS,
+LEF, Liberty at both corners, netlist, SPEF, SDC) in build/views, `make place`
+and `make clock` stop earlier in the flow, `make picture-routed` draws the
+routed block, and each `*-fault` target shows its check failing on a damaged
 input.
 
 The project needs these tools on PATH: `signoff` (the project's sign-off
