@@ -170,7 +170,10 @@ stage-table-routed  pass (no stage over 2.5 ns); lane 1 G1 at -0.459 ns
 scan-shift-routed   fail: all eight chains shifted their pattern, then the
                     comparison with the stitch report stopped on chain 0's
                     first flop, renamed from fb_out[10] to
-                    u_frame_bus.stage2_q[10]
+                    u_frame_bus.stage2_q[10]; with the script of commit
+                    10143e6 and the 144 renames listed by hand in the form
+                    the final stage now writes: pass, chains of 551 to 552
+                    and 457 flops
 clock-report        fail: 7 pclk port registers over 300 ps from the mean
                     at the slow corner, farthest u_zone.zone_read_q[6] at
                     0.382 ns; pclk skew 0.622 ns; SRAM lead 0.06 to 0.52 ns
@@ -184,7 +187,8 @@ Commit 10143e6 puts an sg13g2_buf_8 beside the driver of every net whose
 slew at the slow corner exceeds 1.6 ns after the ECO's repair, lets the ECO
 resize cells across footprints, generates the VDD and VSS feed points from
 the frozen floorplan and checks them in make signoff, and applies the
-renames in the scan shift comparison. That run had not completed when this
-record was written. The zone memory's position in the middle band, which
+renames in the scan shift comparison. The ECO run of that commit had not
+completed when this record was written: its incremental global route was
+still in maze routing after 30 minutes on one thread. The zone memory's position in the middle band, which
 all of the remaining slow nets and clock leaves cross, is the floorplan
 question left open.

@@ -48,7 +48,7 @@ sign-off run on run L and the project's own checks on the same database.
 | Antennas | clean | **3 nets over** (ratio up to 253 against 200) | sign-off antenna |
 | Static IR drop | 3% per rail | VSS 0.069%; **VDD not computed** (feed points of an older floorplan) | sign-off ir |
 | Power | - | 31.25 mW in the sustained workload | sign-off power |
-| Scan | eight chains, chain 7 hclk, 20 MHz shift | eight chains of 551 to 552 (pclk) and 457 (hclk) flops, each shifts its pattern back | make scan-shift-routed |
+| Scan | eight chains, chain 7 hclk, 20 MHz shift | eight chains of 551 to 552 (pclk) and 457 (hclk) flops, each shifts its pattern back | scan shift of commit 10143e6 on run L |
 | Reset | no control output unknown after reset | none unknown (four-state Icarus run) | make fourstate |
 | Sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 24 checks pass, antenna, ir, slack, clocks and electrical fail | signoff run, run L |
 
@@ -74,7 +74,6 @@ Open, each with its row in signoff/pending:
 - setup at the slow corner (-0.705 ns), slew and capacitance violations, and the clock-pin slew: most of them sit on zone-unit nets and clock leaves that the router took round the zone memory, which blocks Metal1 to Metal4 across 784 um of the middle band. The routed ECO of commit 10143e6 buffers such nets and has not yet completed a run;
 - three antenna violations on frame-bus inputs;
 - the VDD IR drop, whose feed points are now generated for the frozen floorplan and compared with it by `make signoff`;
-- the routed scan shift's report comparison, which the renamed frame-bus flops stopped in run L (every chain shifted correctly);
 - the grid's Metal5 straps over the standard-cell area: pdngen stopped with PDN-0179 with Metal5 straps parallel to the Metal1 rails, so the rails meet the TopMetal1 straps directly and Metal5 straps run only over the SRAMs;
 - the cell count, 55,331 logic cells against the estimate of about 34,000 (runs/synthesis_size.rst);
 - the floorplan at the frozen outline, which is 1.8% wider and 2.4% taller than run L's.
