@@ -40,14 +40,14 @@ R7   high     After hresetn alone a stale queue slot       Flushes clear pointer
               drained into a table.                        synchronizers and hold not-empty low.        reset_sweep
 R8   medium   A full queue held the AHB bus while the      A write to a full queue gets ERROR and       bench run tables
               pixel output was stalled.                    sets a sticky flag.
-R9   high     Zone select and long wires did not fit       Parameters are selected one cycle early      placed timing, stage table
-              K1 and G1.                                   into per-colour registers; the gain is       (runs/)
-                                                           cloned per colour.
-R10  high     R1 did not fit one cycle with scan flops.    Floor and normalization moved ahead of the   placed timing, stage table
-                                                           P0 register; R1 holds the seed ROM and the   (runs/)
-                                                           first multiply; latency stays 10.
+R9   high     Zone select and long wires did not fit       Parameters are selected one cycle early      placed timing, routed stage
+              K1 and G1.                                   into per-colour registers; the gain is       table with the clones (runs/);
+                                                           cloned per colour.                           lane 1 G1 still -0.459 ns
+R10  high     R1 did not fit one cycle with scan flops.    Floor and normalization moved ahead of the   placed timing, routed stage
+                                                           P0 register; R1 holds the seed ROM and the   table (runs/): R1 +0.770 and
+                                                           first multiply; latency stays 10.            +0.982 ns
 R11  medium   The SRAM row did not fit the die at 53%.     100 um channel, 10 um gaps, positions        floorplan check in CI; measured
-                                                           derived from the core width.                 utilization
+                                                           derived from the core width.                 utilization 55.2% (run L)
 S1   high     A flush asserted asynchronously by the       Flushes are synchronized on assertion too,   scripts/check_reset_domains.tcl
               other domain's reset changed a live          pops blocked before pointers clear, and      (no path from either reset into
               SRAM's address and data between edges.       the incoming pointer passes one stage more.  the other domain's reset pins or
