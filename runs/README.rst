@@ -37,6 +37,9 @@ H0  df43380    clones merged (variant)    detailed place -1.071   -12.29 -    - 
 K   6b1990d    first clock tree and route GDS            -1.233   -12.49 -1.13 0       1   0.930    routing
 L   6226ce8    zone word register, tree   GDS            -0.705   -8.85  +0.04 0       0   0.932    routing
                fixes, routed ECO
+M   6226ce8    ECO resizing across        ECO global     -        -      -    stopped  -   -        routing
+               footprints, slow-net       route
+               buffers
 === ========== ========================== ============== ======== ====== ==== ======== === ======== ==============
 
 2 Records

@@ -184,11 +184,23 @@ fourstate           pass
 -------------
 
 Commit 10143e6 puts an sg13g2_buf_8 beside the driver of every net whose
-slew at the slow corner exceeds 1.6 ns after the ECO's repair, lets the ECO
-resize cells across footprints, generates the VDD and VSS feed points from
-the frozen floorplan and checks them in make signoff, and applies the
-renames in the scan shift comparison. The ECO run of that commit had not
-completed when this record was written: its incremental global route was
-still in maze routing after 30 minutes on one thread. The zone memory's position in the middle band, which
-all of the remaining slow nets and clock leaves cross, is the floorplan
-question left open.
+slew at the slow corner exceeds 1.6 ns after the ECO's repair, generates the
+VDD and VSS feed points from the frozen floorplan and checks them in make
+signoff, and applies the renames in the scan shift comparison.
+
+3 Run M: ECO with buffers on slow nets (failed)
+===============================================
+
+Run M repeated run L's ECO stage with the buffers of commit 10143e6 and with
+repair allowed to resize across cell footprints. The repair found 19 slew
+and 3 capacitance violations, and the new step buffered 31 slow nets.
+Legalization then moved cells up to 110.8 um, and the incremental global
+route spent 37 minutes in maze routing on one thread before it stopped:
+
+.. code-block:: text
+
+   ECO nets to route again: 3730
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The ECO keeps the cells' footprints again from the next commit, with the
+slow-net buffers kept.

@@ -33,7 +33,7 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design -match_cell_footprint
 
 # Nets that the router took round an SRAM keep slow edges after repair,
 # because the repair buffers them by their Steiner length. Each net whose
@@ -83,8 +83,12 @@ dict for {name net} $slow_nets {
 puts "ECO buffers on slow nets: $slow_count"
 global_connect
 
-repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_share -repair_tns 100
-repair_timing -hold -hold_margin 0.05 -setup_margin $setup_margin -max_buffer_percent $max_buffer_share
+# Cells keep their footprint: resizing across footprints moved cells up to
+# 110 um in legalization and the incremental global route then overflowed
+repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_share \
+  -repair_tns 100 -match_cell_footprint
+repair_timing -hold -hold_margin 0.05 -setup_margin $setup_margin \
+  -max_buffer_percent $max_buffer_share -match_cell_footprint
 detailed_placement
 
 # Every net on a new, moved or resized cell, or on a cell beside one, loses
