@@ -625,20 +625,20 @@ about 0.62 mm2 of standard cells after scan, clock tree and repair, 53%
 utilization gives a core of 1.906 mm2, which is 1,691 x 1,127 um at 1.5:1. The
 outline is set at RTL freeze from the measured area.
 
-The RTL was frozen with the first routed pass (run L in the run table). Its
-routed design holds 931,734 um2 of standard cells without fill (antenna
-diodes included) and 390,111 um2 of macros, 1,321,846 um2 in all. At 53%
-utilization in a 1.5:1 rectangle, with the core rounded up to the site and
-row grid, the frozen outline is:
+The RTL was frozen with the first routed passes (runs L and N in the run
+table). The routed design of run N holds 932,438 um2 of standard cells
+without fill (antenna diodes included) and 390,111 um2 of macros,
+1,322,550 um2 in all. At 53% utilization in a 1.5:1 rectangle, with the
+core rounded up to the site and row grid, the frozen outline is:
 
 ============ ============ ============ ==============
 Outline      Width um     Height um    Area um2
 ============ ============ ============ ==============
-Core         1,934.40     1,292.76     2,500,715
-Die          1,954.40     1,312.76     2,565,658
+Core         1,934.88     1,292.76     2,501,336
+Die          1,954.88     1,312.76     2,566,288
 ============ ============ ============ ==============
 
-The die adds a 10 um margin on each side. Run L itself was placed on a
+The die adds a 10 um margin on each side. Runs L and N were placed on a
 core of 1,898.40 x 1,262.52 um (55.2%), sized before synthesis from the
 estimated growth.
 

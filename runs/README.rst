@@ -40,6 +40,7 @@ L   6226ce8    zone word register, tree   GDS            -0.705   -8.85  +0.04 0
 M   6226ce8    ECO resizing across        ECO global     -        -      -    stopped  -   -        routing
                footprints, slow-net       route
                buffers
+N   6226ce8    ECO with slow-net buffers  GDS            -0.739   -11.50 +0.04 0       0   0.932    routing
 === ========== ========================== ============== ======== ====== ==== ======== === ======== ==============
 
 2 Records
@@ -59,5 +60,6 @@ M   6226ce8    ECO resizing across        ECO global     -        -      -    st
 Run K's hold figure is at the slow corner, where its beat-pipe clock arrived
 late; its overflow is that of the second global route (the first overflowed
 on 25 edges). Area is standard cells without fill. Run L's flow is that of
-commit 31183d3; runs/routed.png and runs/stage_table_routed.txt come from it,
-and runs/signoff.csv holds its recorded sign-off figures.
+commit 31183d3 and run N's that of commit 3dee491; runs/routed.png and
+runs/stage_table_routed.txt come from run N, and runs/signoff.csv holds its
+recorded sign-off figures.

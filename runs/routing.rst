@@ -204,3 +204,48 @@ route spent 37 minutes in maze routing on one thread before it stopped:
 
 The ECO keeps the cells' footprints again from the next commit, with the
 slow-net buffers kept.
+
+4 Run N: ECO with slow-net buffers
+==================================
+
+Run N repeated the ECO stage of run L with the footprints kept and an
+sg13g2_buf_8 beside the driver of each of 31 nets still slower than 1.6 ns
+after repair (commit 3dee491). The incremental global route passed, the
+router again refused the reused off-grid wires and routed every signal net
+again, and two antenna rounds left no antenna violation. It then went
+through `make signoff`, with `--record`.
+
+========================== ================== ==================
+Figure                     Run L              Run N
+========================== ================== ==================
+Setup, slow corner         -0.705 ns (71)     -0.739 ns (87)
+Hold, fast corner          +0.041 ns          +0.036 ns
+Slew pins over, slow       56, worst 4.48 ns  31, worst 3.16 ns
+Capacitance pins over      6, worst 385 fF    6, worst 492 fF
+Clock-pin slew, typical    469.6 ps           492.3 ps
+Antenna nets over          3                  0
+IR drop VDD / VSS          - / 0.069%         0.064% / 0.069%
+DRC markers, main rules    0                  0
+Own clock report, port     0.382 ns           0.384 ns
+registers from the mean
+========================== ================== ==================
+
+The sign-off verdict was FAIL only because the antenna and ir rows of run L
+were still pending while nothing failed under them; they were removed, and
+the rest of the misses stand in signoff/pending with run N's figures. Every
+own check passed but the clock report:
+
+.. code-block:: text
+
+   own check check-ir-sources: pass
+   own check scan-shift-routed: pass
+   own check clock-report: FAIL, log in build/signoff/own/clock-report.log
+   FAIL func slow pclk: 7 port registers over 0.300 ns from the mean arrival, farthest u_zone.zone_read_q[6]/CLK at 0.384 ns
+
+The buffers halved the slew violations but moved the worst setup path by
+0.03 ns, within the spread of a full reroute. The remaining misses share
+the cause found in run L: nets and clock leaves of the zone unit that cross
+the middle band round the zone memory, and lane 1's G1 blue multiply
+(-0.490 ns in the routed stage table on nominal extraction). Moving the zone
+memory out of the band that the zone unit and both lanes cross, and placing
+the floorplan on the frozen outline, are the next runs.

@@ -14,14 +14,14 @@ scan in eight chains and clock gating.
 
 ![Routed nefta_pcu: Metal3 red, Metal4 green, TopMetal1 straps white, SRAM macros outlined](runs/routed.png)
 
-*The routed block of run L (RTL of commit 6226ce8, flow of commit 31183d3),
+*The routed block of run N (RTL of commit 6226ce8, flow of commit 3dee491),
 1918.56 x 1285.20 um: lane 0's regamma SRAMs along the north edge, lane 1's
 along the south edge, the zone memory in the middle band, the frame-bus
 channel west of the SRAM rows, and the vertical TopMetal1 supply straps.*
 
 The targets of the specification are listed against the measured results
-below. Unless a row says otherwise, the figures come from the whole
-sign-off run on run L and the project's own checks on the same database.
+below. Unless a row says otherwise, the figures come from `make signoff` on
+run N: the whole sign-off run and the project's own checks on one database.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -31,33 +31,33 @@ sign-off run on run L and the project's own checks on the same database.
 | Frame bus | exactly two pclk stages | two stages (protocol run) | sign-off bench |
 | Mutants | 85% of 30, 70% of 20 in control | 90%, 95% in control | sign-off mutants |
 | Coverage | 90% of lines and branches | 100% of lines, 99.0% of branches | sign-off coverage |
-| pclk setup, slow corner | met at 7.27 ns | **-0.705 ns WNS**, 71 endpoints, TNS -8.85 ns | sign-off slack |
-| Setup, typical and fast | met | +1.628 ns, +2.382 ns | sign-off slack |
-| Hold, every corner | met | +0.041 ns fast, +0.103 ns typical, +0.197 ns slow | sign-off slack |
-| Scan shift mode | met at 20 MHz | setup +4.047 ns, hold +0.041 ns | sign-off slack |
-| Stage slack, R, G and K stages | at most 2.5 ns, routed | -0.459 to +0.982 ns, none over 2.5 ns | make stage-table-routed |
-| Clock tree | port registers within 300 ps of the mean | **0.382 ns** (zone read registers, slow corner); pclk skew 0.622 ns, insertion 1.80 ns | make clock-report |
-| Clock-pin slew | 150 ps at typical | **469.6 ps**, 7 of 4,316 pins | sign-off clocks |
-| Electrical | Liberty and SDC limits | **56 slew and 6 capacitance pins over** at the slow corner | sign-off electrical |
-| Cells | about 34,000 (estimate) | 55,331 logic cells, 71,083 placed cells | sign-off size, placement |
+| pclk setup, slow corner | met at 7.27 ns | **-0.739 ns WNS**, 87 endpoints, TNS -11.5 ns | sign-off slack |
+| Setup, typical and fast | met | +1.325 ns, +2.271 ns | sign-off slack |
+| Hold, every corner | met | +0.036 ns fast, +0.104 ns typical, +0.197 ns slow | sign-off slack |
+| Scan shift mode | met at 20 MHz | setup +4.185 ns, hold +0.036 ns | sign-off slack |
+| Stage slack, R, G and K stages | at most 2.5 ns, routed | -0.490 to +0.966 ns, none over 2.5 ns | make stage-table-routed |
+| Clock tree | port registers within 300 ps of the mean | **0.384 ns** (zone read registers, slow corner); pclk skew 0.608 ns, insertion 1.86 ns | make clock-report |
+| Clock-pin slew | 150 ps at typical | **492.3 ps**, 7 of 4,316 pins | sign-off clocks |
+| Electrical | Liberty and SDC limits | **31 slew and 6 capacitance pins over** at the slow corner | sign-off electrical |
+| Cells | about 34,000 (estimate) | 55,331 logic cells, 71,109 placed cells | sign-off size, placement |
 | Macros | seven SRAMs, 390,000 um2 at least | seven, 390,111 um2 | sign-off goals |
 | Utilization | 53% | 55.2% of a 1898.40 x 1262.52 um core | sign-off placement |
-| Outline | 1.5:1, wider than tall, at 53% | frozen at die 1954.40 x 1312.76 um (core 1934.40 x 1292.76 um) | make outline |
+| Outline | 1.5:1, wider than tall, at 53% | frozen at die 1954.88 x 1312.76 um (core 1934.88 x 1292.76 um) | make outline |
 | Routing | signals on Metal1 to Metal5, no TopMetal2 | 0 router violations, wires up to Metal5, no TopMetal2 shape | sign-off routing, make check-topmetal2 |
 | DRC, LVS | clean | 0 markers (main rules), LVS clean | sign-off drc, lvs |
-| Antennas | clean | **3 nets over** (ratio up to 253 against 200) | sign-off antenna |
-| Static IR drop | 3% per rail | VSS 0.069%; **VDD not computed** (feed points of an older floorplan) | sign-off ir |
-| Power | - | 31.25 mW in the sustained workload | sign-off power |
-| Scan | eight chains, chain 7 hclk, 20 MHz shift | eight chains of 551 to 552 (pclk) and 457 (hclk) flops, each shifts its pattern back | scan shift of commit 10143e6 on run L |
+| Antennas | clean | none over | sign-off antenna |
+| Static IR drop | 3% per rail | VDD 0.064%, VSS 0.069%, fed at a 100 um chip TopMetal2 grid | sign-off ir |
+| Power | - | 31.28 mW in the sustained workload | sign-off power |
+| Scan | eight chains, chain 7 hclk, 20 MHz shift | eight chains of 551 to 552 (pclk) and 457 (hclk) flops, each shifts its pattern back | make scan-shift-routed |
 | Reset | no control output unknown after reset | none unknown (four-state Icarus run) | make fourstate |
-| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 24 checks pass, antenna, ir, slack, clocks and electrical fail | signoff run, run L |
+| Sign-off | SIGNOFF PASS | **not signed off**: 24 checks pass; antenna and ir pass every item but failed on pending rows left from run L, since removed; slack, clocks and electrical miss (pending) | make signoff, run N |
 
 ## Status
 
 The RTL is frozen at commit 6226ce8. Later RTL changes need a reason from a
-report, a review or a failing test. The figures above come from run L, whose
-flow is that of commit 31183d3; runs/routing.rst records it with the earlier
-routed run K.
+report, a review or a failing test. The figures above come from run N,
+whose flow is that of commit 3dee491; runs/routing.rst records it with the
+earlier routed runs K, L and M.
 
 Closed:
 
@@ -71,12 +71,10 @@ Closed:
 
 Open, each with its row in signoff/pending:
 
-- setup at the slow corner (-0.705 ns), slew and capacitance violations, and the clock-pin slew: most of them sit on zone-unit nets and clock leaves that the router took round the zone memory, which blocks Metal1 to Metal4 across 784 um of the middle band. The routed ECO of commit 10143e6 buffers such nets and has not yet completed a run;
-- three antenna violations on frame-bus inputs;
-- the VDD IR drop, whose feed points are now generated for the frozen floorplan and compared with it by `make signoff`;
+- setup at the slow corner (-0.739 ns), slew and capacitance violations, the clock-pin slew and the port registers of the zone unit: most of them sit on nets and clock leaves that the router took round the zone memory, which blocks Metal1 to Metal4 across 784 um of the middle band, and on lane 1's G1 blue multiply;
 - the grid's Metal5 straps over the standard-cell area: pdngen stopped with PDN-0179 with Metal5 straps parallel to the Metal1 rails, so the rails meet the TopMetal1 straps directly and Metal5 straps run only over the SRAMs;
 - the cell count, 55,331 logic cells against the estimate of about 34,000 (runs/synthesis_size.rst);
-- the floorplan at the frozen outline, which is 1.8% wider and 2.4% taller than run L's.
+- the floorplan at the frozen outline, which is 1.9% wider and 2.1% taller than run N's.
 
 The design is not signed off. The sign-off configuration leaves out the
 kit's extra DRC rules, as a release run does over 10,000 cells; run K ran
