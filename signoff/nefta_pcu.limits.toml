@@ -5,7 +5,8 @@
 kind = "block"
 kit  = "ihp-sg13g2"
 
-# Twice the planned 34,000 cells
+# Twice the specification's estimate of 34,000 cells; the design measures
+# about 55,000 at 17 degamma points, within 1.5 times this figure
 cells = 68000
 
 [limits]
@@ -102,3 +103,10 @@ max    = 19
 [[goal]]
 figure = "macro_area_um2"
 min    = 390000
+
+# Frozen outline: die 1954.88 x 1312.76 um, core 1934.88 x 1292.76 um, for
+# 53% utilization at 1.5:1
+[[goal]]
+figure = "die_area_um2"
+min    = 2540000
+max    = 2567000
