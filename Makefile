@@ -133,7 +133,7 @@ views: final gds
 #  Model, bench and project checks
 # ----------------------------------------------------------------
 
-.PHONY: model-check bench check-resets check-resets-fault stage-table stage-table-fault picture picture-routed
+.PHONY: model-check bench check-resets check-resets-fault stage-table stage-table-fault picture picture-final picture-routed
 .PHONY: scan-shift scan-shift-fault fourstate fourstate-fault check-topmetal2 check-topmetal2-fault
 
 model-check:
@@ -158,6 +158,12 @@ picture: place
 	PICTURE_DB=$(PLACED) PICTURE_BOXES=$(FLOW_BUILD)/reports/placed_boxes.txt $(OPENROAD) scripts/dump_placement.tcl
 	klayout -zz -r scripts/layout_picture.py -rd boxes=$(FLOW_BUILD)/reports/placed_boxes.txt \
 	  -rd png=$(FLOW_BUILD)/reports/placed.png
+
+# The released block by unit, without wires or supply straps
+picture-final: final
+	PICTURE_DB=$(FINAL).odb PICTURE_BOXES=$(FLOW_BUILD)/reports/final_boxes.txt $(OPENROAD) scripts/dump_placement.tcl
+	klayout -zz -r scripts/layout_picture.py -rd boxes=$(FLOW_BUILD)/reports/final_boxes.txt \
+	  -rd png=$(FLOW_BUILD)/reports/final.png -rd width=900
 
 picture-routed: gds
 	mkdir -p $(FLOW_BUILD)/reports
@@ -219,7 +225,7 @@ check-topmetal2-fault: gds
 .PHONY: scan-shift-routed stage-table-routed clock-report clock-report-fault outline ir-sources check-ir-sources check-ir-sources-fault signoff
 
 scan-shift-routed: final
-	tclsh scripts/scan_shift/scan_shift.tcl -db $(FINAL).odb -renames $(FLOW_BUILD)/reports/9_final.renamed.txt \
+	tclsh scripts/scan_shift/scan_shift.tcl -db $(FINAL).odb \
 	  -out build/scan/routed
 
 stage-table-routed: final

@@ -12,7 +12,9 @@ Nefta-PCU design review findings
 The plan was reviewed by working concrete cases through it. Each finding
 below has a failing case, its severity, the fix taken into the
 specification, and the test or run that covers it. Findings R1 to R11 come
-from the first review, S1 to S3 from a second review of the plan.
+from the first review, S1 to S3 from a second review of the plan, and F1 to
+F8 from the review of the floorplan change that stands the zone memory
+upright at the east end of the middle band (specification, section 11.2).
 
 The findings are listed in the table below.
 
@@ -58,6 +60,31 @@ S2   high     After a reset of one domain the two copies   Either reset initiali
               indefinitely.                                fabric side; the bundle is sent again.
 S3   medium   A source gap inside an active line let the   Bubbles carry the DE of the last accepted    bench run stalls (gaps with the
               queue drain mid-line.                        beat.                                        queue busy)
+F1   high     Turned upright (R270), the zone memory       The zone word moves to macro bits 14 to 49   floorplan of run O: used pins at
+              puts bit 0 at its north end, so 55 of the    (RTL), centred on the pin face; the read     y 425 to 888; zone flops by strip
+              72 used data pins (bits 0 to 35) lay in      registers start in a column along it.        in the placed picture of run O
+              lane 0's blue strip, up to 308 um north of
+              the zone unit's band.
+F2   medium   The feed points of section 11.3 (533 and     Feed points regenerated from the frozen      make check-ir-sources; IR check
+              504) came from run N's smaller core, and     floorplan; the strap phase is set once in    of run O; supply-pin via check in
+              the memory's place depends on where a VDD    the floorplan script and the memory is       CI
+              strap crosses its short VDD pins.            placed from it.
+F3   low      Section 11.3 described Metal5 straps over    Section 11.3 describes the grid as built.    floorplan check (straps by
+              the cells that the grid does not have.                                                    layer); IR check of run O
+F4   medium   The upright memory's pins are reached only   None in the plan; the router's pin access    detailed route of run O (router
+              by Metal2 stubs running west, against        decides.                                     violations near the pin face)
+              Metal2's direction, with pins 0.51 um
+              apart.
+F5   low      The blue strips shrink to about 119,600      None; the guides are not fences, so the      global route overflow and placed
+              um2 a lane, against about 190,000.           logic can spread west.                       timing of run O
+F6   low      The zone gain copy in lane 0's R2 would      The copy keeps no guide into the band and    R2 slack of lane 0 in the routed
+              miss R2 if drawn 0.5 to 1.2 mm east into     stays with the reciprocal.                   stage table of run O
+              the band.
+F7   low      Section 4 gave 0.9 ns of SRAM input hold,    Section 4 gives 1.05 ns for the zone         hold at every corner in the
+              which holds for the regamma macro only; the  memory.                                      sign-off run of run O
+              zone memory's A_DIN needs 1.05 ns.
+F8   low      The die's margins are 10.08, 9.92, 11.34     Section 11.1 states the margins.             make outline
+              and 8.66 um, not 10 um on each side.
 ==== ======== ============================================ ============================================ ==================================
 
 2 Checked and holding

@@ -278,18 +278,20 @@ u_zone.u_memory                     RM_IHPSG13_1P_256x64_c2_bm_bist  zone parame
 
 A_DOUT is valid 5.19 ns after A_CLK at the slow corner, so every read port
 goes straight into a register with no logic ahead of it. The macros' inputs
-have up to 0.9 ns of hold at the slow corner, which the clock plan of section
+have up to 0.91 ns (regamma) and 1.05 ns (zone memory) of hold at the slow
+corner, which the clock plan of section
 9 and the hold repair cover. The regamma tables are undefined after power-up
 and must be loaded before CONTROL.ENABLE is set. A reset does not clear them,
 but after a reset of the pixel domain software must treat them as lost.
 
-The zone memory holds two words a zone.
+The zone memory holds two words a zone, in macro bits 14 to 49, whose pins
+lie at the middle of the upright memory's pin face (section 11.2).
 
 ========= ======================================= ===============================
 Address   Bits                                    Content
 ========= ======================================= ===============================
-z         [29:16] knee, [15:0] slope              parameters of zone z (0 to 95)
-128 + z   [35:18] count, [17:0] peak              statistics of zone z
+z         [43:30] knee, [29:14] slope             parameters of zone z (0 to 95)
+128 + z   [49:32] count, [31:14] peak             statistics of zone z
 ========= ======================================= ===============================
 
 Other bits read as written (zero). Addresses 96 to 127 and 224 to 255 are
@@ -614,11 +616,45 @@ groups of at most eight, each behind an sg13g2_buf_8. Each SRAM clock pin
 joins the net of the ungated tree whose arrival is nearest to 0.4 ns before
 the mean register arrival at the slow corner.
 
+The budgets of the pclk tree are given below. All but the clock-pin slew
+apply at the slow corner.
+
+==================================== ============ ==================================
+Figure                               Budget       Reason
+==================================== ============ ==================================
+pclk skew between registers          300 ps       comes off the 7.05 ns left after
+                                                  uncertainty on the worst path
+Port registers from mean arrival     300 ps       port budgets count from the mean
+SRAM clock pins                      0.4 ns early read path and macro input hold
+pclk insertion delay                 2.0 ns       5% derate on the unshared part
+Clock-pin slew, typical corner       150 ps       sign-off limit
+==================================== ============ ==================================
+
+The 300 ps skew budget is 4% of the period. Insertion delay is
+bounded by the 5% OCV derate. The late launch and early capture derates take
+about 10% of the clock path that two registers do not share, so each 1 ns of
+unshared insertion costs about 0.1 ns of setup slack, and an insertion delay
+under 2.0 ns keeps that cost under 0.2 ns. hclk is asynchronous to pclk, so
+its insertion delay is bounded only by its own 20 ns period.
+
+A port register is any register on a timing path from an input port or to
+an output port of its clock. This includes the zone memory's capture
+registers (zone_read_q), whose load enable depends on pix_in_valid and
+pix_in_de, so their clock arrival is charged to those ports' budgets like
+that of the P0 registers.
+
 11 Floorplan and power
 ======================
 
 11.1 Sizes
 ----------
+
+The size was estimated at about 34,000 cells. Synthesis gives 55,346 logic
+cells (buffers and ties excluded) at 17 degamma points, the smallest count
+that the plan accepts. Each lane holds about 13 multipliers (two Newton
+steps, three gain, three knee, three regamma and the degamma interpolation),
+built as carry-save trees to meet the 7.27 ns stages, and maps to about
+25,700 logic cells. Nothing is padded or cut to approach the estimate.
 
 The macros take 6 x 416.64 x 118.78 + 784.48 x 118.78 = 390,111 um2. With
 about 0.62 mm2 of standard cells after scan, clock tree and repair, 53%
@@ -638,34 +674,40 @@ Core         1,934.88     1,292.76     2,501,336
 Die          1,954.88     1,312.76     2,566,288
 ============ ============ ============ ==============
 
-The die adds a 10 um margin on each side. Runs L and N were placed on a
+The core starts on the site and row grid, so the die's margins are 10.08 um
+west, 9.92 um east, 11.34 um south and 8.66 um north. Runs L and N were placed on a
 core of 1,898.40 x 1,262.52 um (55.2%), sized before synthesis from the
 estimated growth.
 
-A row of three regamma SRAMs with 10 um gaps is 3 x 416.64 + 2 x 10 = 1,270 um.
-With the 100 um frame-bus channel this leaves a west strip of 321 um at the
-planned core width. Below about 0.61 mm2 of cells the strip falls under 300 um,
-and the floorplan must change rather than the utilization.
+A row of three regamma SRAMs with 10 um gaps is 3 x 416.64 + 2 x 10.08 =
+1,270.08 um. With the 100 um frame-bus channel this leaves a west strip of
+564.80 um in the frozen core.
 
 11.2 Regions
 ------------
 
 The floorplan follows the data flow from west to east. Lane 0 occupies the
-north half and lane 1 mirrors it in the south half.
+north half and lane 1 mirrors it in the south half. The regions are listed
+below with their extent in the core, which runs from (10.08, 11.34) to
+(1944.96, 1304.10) um.
 
 ============================ ===================================================
 Region                       Content
 ============================ ===================================================
-West strip, about 300 um     P0 registers, degamma and reciprocal of each lane;
-                             the degamma points in the middle band
-North row, east of channel   lane 0 regamma SRAMs r, g, b, R0 (pins facing south)
-South row, east of channel   lane 1 regamma SRAMs, MX (pins facing north)
-Beside each SRAM             that colour's G1, K1, K2, capture, I1 and T1 logic;
-                             P1 at the east edge
-Middle band                  zone unit and knee registers in the centre, zone
-                             memory in the east
-Channel, 100 um, full height frame bus, macro-free; stage 1 at the north edge,
+West strip, x to 574.88      P0 registers, degamma and reciprocal of each lane;
+                             the degamma points in the middle
+Channel, x 574.88 to 674.88  frame bus, macro-free; stage 1 at the north edge,
                              stage 2 at the south edge
+North row, from x 674.88     lane 0 regamma SRAMs r, g, b, R0 (pins facing
+                             south), 10.08 um apart, flush with the east edge
+South row, from x 674.88     lane 1 regamma SRAMs, MX (pins facing north)
+Colour strips                below (lane 0) or above (lane 1) each SRAM, that
+                             colour's linear value, gain clone, G1, K1, K2,
+                             capture, I1 and T1 logic; P1 at the east edge
+Middle band, 160 um tall     zone unit, from the red column's east edge to the
+                             zone memory's pins
+Zone memory, x 1802.88       R270, upright with its pins facing west, centred
+                             vertically (y 264.60 to 1049.08)
 North-west corner            AHB slave, registers and queue write side
 ============================ ===================================================
 
@@ -673,15 +715,44 @@ The regions guide placement and are not fences. The frame bus runs vertically
 on Metal2 and Metal4; over a macro only Metal5 is free for signals, so no SRAM
 may sit in the channel.
 
+The zone memory is 784.48 um long and blocks Metal1 to Metal4. Laid flat
+across the middle band it cut every vertical route between the lanes over
+its length, and the zone unit's registers gathered on its pin side inside
+lane 1's colour strips, which pushed lane 1's blue G1 multiply into the west
+strip (run N). Its traffic is the 64-bit read and write words and the
+address, all to the zone unit, and only in blanking. The zone unit's own
+traffic is the knee registers to the zone select of all six colour strips
+and the statistics from their G1 stages. The zone unit therefore takes the
+middle band between the two lanes, and the memory stands upright at the east
+end of that band, where the lanes pass nothing north or south. Horizontal
+Metal5 crosses it to the east edge. It stands 23.3 um back from the core's
+east edge, so that a VDD TopMetal1 strap runs along the middle of its short
+VDD pins (section 11.3), and the strip east of it is a placement blockage.
+The east output pins of each lane lie in the gaps of about 134 um between
+the memory and the SRAM rows.
+
+Each colour's linear value starts at the west end of its strip, so the wire
+from the degamma in the west strip falls to D2, which has slack to spare,
+rather than to the G1 multiply.
+
 11.3 Power grid
 ---------------
 
-Signals route on Metal1 to Metal5. The grid has Metal1 rails, horizontal
-Metal5 straps and vertical TopMetal1 straps, which are the block's VDD and
-VSS pins. A macro grid of Metal5 straps crosses the SRAMs' Metal4 supply pins
-(VDD, VDDARRAY, VSS). No shape is drawn on TopMetal2, which belongs to the
-chip. Static IR drop stays within 3% per rail with the supply fed at the
-crossings of the chip's TopMetal2 straps.
+Signals route on Metal1 to Metal5. The grid has Metal1 rails under every
+cell row and vertical TopMetal1 straps, 4 um wide, one of each net every
+45.6 um, which are the block's VDD and VSS pins. The rails meet the straps in
+via stacks at every crossing. Metal5 carries no straps over the standard
+cells, for two reasons. Horizontal Metal5 straps parallel to the rails block
+the rail-to-TopMetal1 stacks (pdngen stops with PDN-0179 on such a grid),
+and Metal5 is the only signal layer that crosses the SRAMs, so it is kept for
+signals. The regamma SRAMs get a macro grid of horizontal Metal5 straps
+(2 um, 12 um pitch) that crosses their upright Metal4 supply pins (VDD,
+VDDARRAY, VSS) and meets the TopMetal1 straps. The zone memory stands upright,
+so its Metal4 supply pins lie across the TopMetal1 straps and meet them in
+via stacks without Metal5 straps. No shape is drawn on TopMetal2, which
+belongs to the chip. Static IR drop stays within 3% per rail with the supply
+fed at the crossings of the chip's TopMetal2 straps. The grid as built drops
+0.064% on VDD and 0.069% on VSS (run N, make signoff).
 
 For the IR check the chip's TopMetal2 straps are taken as horizontal, one of
 each net every 100 um. The first VDD strap lies 50 um above the lower core

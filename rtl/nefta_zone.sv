@@ -355,6 +355,10 @@ module nefta_zone (
 
   localparam logic [29:0] NEUTRAL = {14'd16383, 16'd65535};
 
+  // Words use macro bits 49:14, whose pins lie at the middle of the
+  // upright memory's pin face, next to the zone unit
+  localparam int WORD_LSB = 14;
+
   logic        memory_read;
   logic        memory_write;
   logic [7:0]  memory_address;
@@ -390,7 +394,7 @@ module nefta_zone (
     if (!rst_n) begin
       read_q <= '0;
     end else begin
-      read_q <= memory_read_data[35:0];
+      read_q <= memory_read_data[WORD_LSB +: 36];
     end
   end
 
@@ -706,20 +710,20 @@ module nefta_zone (
       INIT: begin
         memory_write      = 1'b1;
         memory_address    = {1'b0, step_q};
-        memory_write_data = {34'd0, NEUTRAL};
+        memory_write_data = {34'd0, NEUTRAL} << WORD_LSB;
       end
 
       STATS: begin
         memory_write      = 1'b1;
         memory_address    = {1'b1, row_seq_q, step_q[2:0]};
-        memory_write_data = {28'd0, count_q[step_q[2:0]], peak_q[step_q[2:0]]};
+        memory_write_data = {28'd0, count_q[step_q[2:0]], peak_q[step_q[2:0]]} << WORD_LSB;
       end
 
       ZONES: begin
         memory_write      = word_valid_q;
         memory_read       = zone_read;
         memory_address    = word_valid_q ? {1'b0, zone_write_q} : {1'b1, zone_read_q};
-        memory_write_data = {34'd0, zone_word_q};
+        memory_write_data = {34'd0, zone_word_q} << WORD_LSB;
       end
 
       PARAMS: begin

@@ -32,6 +32,10 @@ proc um {value} {
 
 set target_utilization   0.53
 set target_aspect        1.5
+set frozen_die           {1954.88 1312.76}
+set frozen_core          {1934.88 1292.76}
+set zone_orient          R270
+set strap_pitch          45.6
 set min_west_strip       300.0
 set min_channel          100.0
 set target_gap           10.0
@@ -83,6 +87,15 @@ set core_y1 [um [$core yMax]]
 set core_w  [expr {$core_x1 - $core_x0}]
 set core_h  [expr {$core_y1 - $core_y0}]
 
+set die [$block getDieArea]
+set die_w [expr {[um [$die xMax]] - [um [$die xMin]]}]
+set die_h [expr {[um [$die yMax]] - [um [$die yMin]]}]
+if {abs($die_w - [lindex $frozen_die 0]) > 0.005 || abs($die_h - [lindex $frozen_die 1]) > 0.005} {
+  fault [format "die is %.2f x %.2f um, not the frozen %.2f x %.2f um" $die_w $die_h {*}$frozen_die]
+}
+if {abs($core_w - [lindex $frozen_core 0]) > 0.005 || abs($core_h - [lindex $frozen_core 1]) > 0.005} {
+  fault [format "core is %.2f x %.2f um, not the frozen %.2f x %.2f um" $core_w $core_h {*}$frozen_core]
+}
 if {abs($core_w / $core_h - $target_aspect) > 0.02} {
   fault [format "core is %.1f x %.1f um, aspect %.3f, not %.2f" $core_w $core_h [expr {$core_w / $core_h}] $target_aspect]
 }
@@ -178,12 +191,14 @@ dict for {row insts} $rows {
   }
 }
 
+# The zone memory stands upright with its pins facing west, less than one
+# strap pitch from the east edge, so that it blocks no route between the lanes
 if {$zone ne ""} {
   lassign [macro_box $zone] x0 y0 x1 y1
-  if {[$zone getOrient] ne "R0"} {
-    fault "[$zone getName] is [$zone getOrient], not R0"
+  if {[$zone getOrient] ne $zone_orient} {
+    fault "[$zone getName] is [$zone getOrient], not $zone_orient"
   }
-  if {$core_x1 - $x1 > 0.5} {
+  if {$core_x1 - $x1 > $strap_pitch} {
     fault "[$zone getName] is not at the east edge"
   }
   set middle [expr {($core_y0 + $core_y1) / 2}]
@@ -257,10 +272,10 @@ foreach stage {stage1 stage2} {
 #  Guides
 # ----------------------------------------------------------------
 
-# The lanes, their colour strips and the degamma points have guides, not
-# fences. Nearly every register of a lane lies in its half, and
+# The lanes, their colour strips, the degamma points and the zone unit have
+# guides, not fences. Nearly every register of a lane lies in its half, and
 # most of the others in their own guide.
-set guides [dict create lane0 0.9 lane1 0.9 degamma_points 0.5]
+set guides [dict create lane0 0.9 lane1 0.9 degamma_points 0.5 zone 0.5]
 foreach lane {lane0 lane1} {
   foreach color {r g b} {
     dict set guides ${lane}_$color 0.5
@@ -338,6 +353,9 @@ foreach bterm [$block getBTerms] {
   }
   if {[regexp {^(scan_|test_mode|ahb_|hclk|hresetn)} $name] && $x > $channel_x0} {
     fault [format "port %s at x %.1f is east of the channel's west side" $name $x] port_west
+  }
+  if {$side eq "east" && $zone ne "" && $y > [lindex [macro_box $zone] 1] && $y < [lindex [macro_box $zone] 3]} {
+    fault [format "port %s at y %.1f faces the zone memory" $name $y] port_east
   }
   if {$name eq "pclk" && abs($y - ($core_y0 + $core_y1) / 2) > 10} {
     fault [format "pclk at y %.1f is not at the middle of the west edge" $y]

@@ -10,6 +10,10 @@ set clock_names {pclk hclk}
 set mean_window 0.300
 set sram_lead   0.4
 
+# Skew budget between registers, SRAM clock pins apart, at the slow corner
+set skew_limits {pclk 0.300}
+set skew_corner slow
+
 # ----------------------------------------------------------------
 #  Sessions
 # ----------------------------------------------------------------
@@ -106,7 +110,7 @@ if {![info exists ::env(CLOCK_SCENE)]} {
   if {[llength $faults]} {
     puts $channel "clock report: [llength $faults] faults"
   } else {
-    puts $channel "clock report: every port register within $mean_window ns of the mean, no tree pin over the SDC's slew limit"
+    puts $channel "clock report: register skew within budget, every port register within $mean_window ns of the mean, no tree pin over the SDC's slew limit"
   }
   close $channel
 
@@ -281,6 +285,9 @@ foreach name $clock_names {
     "[ns [tcl::mathfunc::min {*}$register_bounds]] / [ns [tcl::mathfunc::max {*}$register_bounds]]" \
     [ns [expr {$last - $first}]] \
     "$within ([format %.1f [expr {100.0 * $within / [llength $arrivals]}]]%)"]
+  if {$corner eq $skew_corner && [dict exists $skew_limits $name] && $last - $first > [dict get $skew_limits $name]} {
+    lappend faults "$name: register skew [ns [expr {$last - $first}]] ns over the budget of [dict get $skew_limits $name] ns"
+  }
 
   # SRAM lead on the registers
   if {[dict size $srams]} {

@@ -37,7 +37,7 @@ read_sdc $sdc_func
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
-repair_design -match_cell_footprint
+repair_design {*}$design_repair
 repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_share \
   -repair_tns 100 -match_cell_footprint
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \

@@ -23,7 +23,7 @@ insert_buffer -net [$test_mode_net getName] -buffer_cell sg13g2_buf_4 \
 #  Electrical repair
 # ----------------------------------------------------------------
 
-repair_design -match_cell_footprint
+repair_design {*}$design_repair
 detailed_placement
 estimate_parasitics -placement
 report_stage 5_1_repair_design
@@ -39,7 +39,7 @@ detailed_placement
 # legal placement; each round recovers about half of what was lost
 foreach round {1 2} {
   estimate_parasitics -placement
-  repair_design -match_cell_footprint
+  repair_design {*}$design_repair
   repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_share \
     -repair_tns 100 -match_cell_footprint
   detailed_placement

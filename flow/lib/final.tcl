@@ -13,18 +13,13 @@ set block [ord::get_db_block]
 #  Names
 # ----------------------------------------------------------------
 
-# Synthesis names the frame bus's stage-2 flops after the output ports that
-# they drive. A SPEF reader then takes a node of such a port net for a pin
-# of the flop, so the flops get their RTL register name back.
-set renamed [open $report_dir/9_final.renamed.txt w]
+# Synthesis gives the frame bus's stage-2 flops their register names; a
+# flop named after a port would be read as a port node from the SPEF
 foreach inst [$block getInsts] {
-  if {[regexp {^fb_out\\\[(\d+)\\\]$} [$inst getName] all bit]} {
-    set old_name [$inst getName]
-    $inst rename "u_frame_bus.stage2_q\\\[$bit\\\]"
-    puts $renamed [list $old_name [$inst getName]]
+  if {[string match fb_out* [$inst getName]]} {
+    error "[$inst getName] is named after an output port"
   }
 }
-close $renamed
 
 # ----------------------------------------------------------------
 #  Views

@@ -27,7 +27,7 @@ report_stage 7_1_global_route
 # ----------------------------------------------------------------
 
 global_route -start_incremental
-repair_design -match_cell_footprint
+repair_design {*}$design_repair
 repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_share \
   -repair_tns 100 -match_cell_footprint
 repair_timing -hold -hold_margin 0.05 -setup_margin $setup_margin \

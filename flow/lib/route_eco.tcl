@@ -33,7 +33,7 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-repair_design -match_cell_footprint
+repair_design {*}$design_repair
 
 # Nets that the router took round an SRAM keep slow edges after repair,
 # because the repair buffers them by their Steiner length. Each net whose

@@ -46,6 +46,23 @@ opt -purge
 splitnets
 yosys rename -wire -move-to-cell t:\$_*DFF*
 
+# The frame bus's stage-2 flops drive the output ports directly and so take
+# the port names, which a SPEF reader then mistakes for port nodes. They get
+# their register names back here, so every later stage sees one name.
+set stage2_count 0
+yosys cd $design
+foreach cell [tee -q -s result.string select -list t:\$_*DFF* n:fb_out* %i] {
+  if {![regexp {^[^/]+/(\\)?fb_out\[(\d+)\]$} $cell all escape bit]} {
+    error "frame bus flop $cell has an unexpected name"
+  }
+  yosys rename "\\fb_out\[$bit\]" "\\u_frame_bus.stage2_q\[$bit\]"
+  incr stage2_count
+}
+yosys cd ..
+if {$stage2_count != 144} {
+  error "renamed $stage2_count frame bus stage-2 flops, expected 144"
+}
+
 # ----------------------------------------------------------------
 #  Mapping
 # ----------------------------------------------------------------

@@ -47,19 +47,22 @@ foreach inst [$block getInsts] {
 }
 
 set placed_area [expr {($cell_area + $scan_growth) * (1.0 + $tree_repair_growth)}]
-set core_area   [expr {($placed_area + $macro_area) / $utilization}]
-set core_width  [snap [expr {sqrt($core_area * $aspect_ratio)}] $site_width]
-set core_height [snap [expr {$core_width / $aspect_ratio}] $row_height]
+set core_area   [expr {$core_width * $core_height}]
 
-puts "Core derivation"
+# The outline is frozen; the estimate only shows how far it still fits
+puts "Core of the frozen outline"
 puts [format "  %-42s %12.0f um2" "cells after synthesis, buffers removed" $cell_area]
 puts [format "  %-42s %12.0f um2  (%d flops)" "scan flops over plain flops" $scan_growth $flop_count]
-puts [format "  %-42s %12.0f um2  (%.0f%%)" "tree and repair" \
+puts [format "  %-42s %12.0f um2  (%.0f%%)" "tree and repair, estimated" \
   [expr {($cell_area + $scan_growth) * $tree_repair_growth}] [expr {100 * $tree_repair_growth}]]
-puts [format "  %-42s %12.0f um2" "cells as placed" $placed_area]
+puts [format "  %-42s %12.0f um2" "cells as placed, estimated" $placed_area]
 puts [format "  %-42s %12.0f um2" "macros" $macro_area]
-puts [format "  %-42s %12.0f um2  (%.0f%%)" "core" $core_area [expr {100 * $utilization}]]
 puts [format "  %-42s %7.2f x %7.2f um" "core width x height" $core_width $core_height]
+puts [format "  %-42s %12.1f%%" "utilization, estimated" [expr {100 * ($placed_area + $macro_area) / $core_area}]]
+
+if {abs($core_width / $core_height - $aspect_ratio) > 0.02} {
+  error "core of $core_width x $core_height um is off the $aspect_ratio aspect ratio"
+}
 
 # ----------------------------------------------------------------
 #  Macro row fit
@@ -92,8 +95,8 @@ set zone_memory [find_macro $zone_master "u_zone.*"]
 
 set sram_width  [expr {double([[[lindex $north_row 0] getMaster] getWidth]) / $dbu}]
 set sram_height [expr {double([[[lindex $north_row 0] getMaster] getHeight]) / $dbu}]
-set zone_width  [expr {double([[$zone_memory getMaster] getWidth]) / $dbu}]
-set zone_height [expr {double([[$zone_memory getMaster] getHeight]) / $dbu}]
+set zone_length [expr {double([[$zone_memory getMaster] getWidth]) / $dbu}]
+set zone_depth  [expr {double([[$zone_memory getMaster] getHeight]) / $dbu}]
 
 # The SRAM row stands flush with the east edge; gaps are whole sites
 set gap         [expr {ceil($sram_gap / $site_width) * $site_width}]
@@ -111,17 +114,15 @@ if {$west_strip < $west_strip_min} {
 #  Outline, rows and tracks
 # ----------------------------------------------------------------
 
-set margin_x   [expr {ceil($core_margin / $site_width) * $site_width}]
-set margin_y   [expr {ceil($core_margin / $row_height) * $row_height}]
-set die_width  [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+# The core starts on the site and row grid, so the margins are 10.08 and
+# 9.92 um west and east, 11.34 and 8.66 um south and north
+set core_x [expr {ceil($core_margin / $site_width) * $site_width}]
+set core_y [expr {ceil($core_margin / $row_height) * $row_height}]
 
 initialize_floorplan -site $site \
   -die_area  [list 0 0 $die_width $die_height] \
-  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+  -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
 
-set core_x      $margin_x
-set core_y      $margin_y
 set core_top    [expr {$core_y + $core_height}]
 set core_right  [expr {$core_x + $core_width}]
 set core_middle [expr {$core_y + [snap [expr {$core_height / 2}] $row_height]}]
@@ -140,8 +141,28 @@ set channel_x [expr {$core_x + $west_strip}]
 set row_x     [expr {$channel_x + $channel_width}]
 set north_y   [expr {$core_y + [snap [expr {$core_height - $sram_height}] $row_height]}]
 set south_y   $core_y
-set zone_x    [expr {$core_right - $zone_width}]
-set zone_y    [expr {$core_y + [snap [expr {($core_height - $zone_height) / 2}] $row_height]}]
+
+# The zone memory stands upright against the east edge, pins facing west.
+# Laid flat across the middle band it cut every vertical route between the
+# lanes over its length, and the zone unit gathered on its pin side inside
+# lane 1. Upright, it blocks only the east end of the band, where the lanes
+# pass nothing north or south, and Metal5 crosses it east to the pins.
+#
+# Turned upright, its short VDD pins lie within 38.8 um of the pin edge and
+# meet only a TopMetal1 strap that crosses them, so the memory stands back
+# from the east edge until the nearest VDD strap crosses them a quarter of
+# their length from the pin edge. The VSS strap west of it then stays out
+# of the halo, where pdngen cannot cut it (PDN-0215).
+set strap_offset 11.4
+set strap_pitch  45.6
+set strap_width  4.0
+set short_vdd    38.8
+set vdd_offset   [expr {$strap_offset + $strap_pitch / 2}]
+set strap_index  [expr {floor(($core_right - $zone_depth + $short_vdd / 4 - $core_x - $vdd_offset) / $strap_pitch)}]
+set strap_middle [expr {$core_x + $vdd_offset + $strap_index * $strap_pitch}]
+set zone_x    [expr {$core_x + [snap [expr {$strap_middle - $short_vdd / 4 - $core_x}] $site_width]}]
+set zone_y    [expr {$core_y + [snap [expr {($core_height - $zone_length) / 2}] $row_height]}]
+set zone_top  [expr {$zone_y + $zone_length}]
 
 # Lane 0 faces south and lane 1 north, so every row's pins face the middle band
 foreach north $north_row south $south_row index {0 1 2} {
@@ -149,13 +170,26 @@ foreach north $north_row south $south_row index {0 1 2} {
   place_macro -macro_name [$north getName] -location [list $x $north_y] -orientation R0 -exact
   place_macro -macro_name [$south getName] -location [list $x $south_y] -orientation MX -exact
 }
-place_macro -macro_name [$zone_memory getName] -location [list $zone_x $zone_y] -orientation R0 -exact
+# place_macro checks the core bounds on the unturned outline, so the
+# memory is placed through the database
+$zone_memory setOrient R270
+$zone_memory setLocation [um $zone_x] [um $zone_y]
 
 foreach inst [concat $north_row $south_row [list $zone_memory]] {
   $inst setPlacementStatus FIRM
 }
 
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
+
+# The strip between the zone memory and the east edge is too narrow for a
+# strap to feed its rails, and serves nothing, so its rows go
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] >= [um [expr {$zone_x + $zone_depth}]] &&
+      [$box yMin] < [um [expr {$zone_top + $sram_halo}]] && [$box yMax] > [um [expr {$zone_y - $sram_halo}]]} {
+    odb::dbRow_destroy $row
+  }
+}
 
 # ----------------------------------------------------------------
 #  Frame bus regions
@@ -233,20 +267,42 @@ proc add_guide {name x0 y0 x1 y1 members} {
 add_guide lane0 $core_x $core_middle $core_right $core_top {^u_lane0\.}
 add_guide lane1 $core_x $core_y $core_right $core_middle {^u_lane1\.}
 
-# The degamma points serve both lanes from the middle of the west strip.
-# The zone unit has no guide: its registers follow the lanes they serve.
-set band_y0 [expr {$zone_y - $zone_height}]
-set band_y1 [expr {$zone_y + 2 * $zone_height}]
-add_guide degamma_points $core_x $band_y0 $channel_x $band_y1 {^(u_)?degamma_points}
+# The degamma points serve both lanes from the middle of the west strip
+set band_y0 [expr {$core_middle - $zone_band / 2}]
+set band_y1 [expr {$core_middle + $zone_band / 2}]
+add_guide degamma_points $core_x [expr {$band_y0 - 80}] $channel_x [expr {$band_y1 + 80}] {^(u_)?degamma_points}
+
+# The zone unit's knee registers feed every colour of both lanes and its
+# statistics come from them, so it starts in the middle band between the
+# lanes, from the green column to the zone memory's pins
+add_guide zone [expr {$row_x + $sram_width}] $band_y0 $zone_x $band_y1 {^u_zone\.}
+
+# The zone word uses the memory's middle bits, whose pins face the band
+# from 232 um either side of the middle line. The read registers, which
+# take the data pins straight, start in a column along that face.
+add_guide zone_read [expr {$zone_x - 100}] [expr {$core_middle - 235}] $zone_x [expr {$core_middle + 235}] {^u_zone\.read_q}
 
 # A colour's registers, its gain clone among them, sit below its own SRAM
-# between the SRAM row and the zone memory's band
+# between the SRAM row and the zone unit's band
 foreach color {r g b} north $north_row {
   set x0 [expr {[um_of [$north getBBox] xMin] - $gap / 2}]
   set x1 [expr {[um_of [$north getBBox] xMax] + $gap / 2}]
   set pattern [string map [list COLOR $color] {(.*_COLOR\.|.*_COLOR(_q)?\\\[)}]
-  add_guide lane0_$color $x0 [expr {$zone_y + $zone_height}] $x1 $north_y "^u_lane0\\.$pattern"
-  add_guide lane1_$color $x0 [expr {$south_y + $sram_height}] $x1 $zone_y "^u_lane1\\.$pattern"
+  add_guide lane0_$color $x0 $band_y1 [expr {min($x1, $zone_x)}] $north_y "^u_lane0\\.$pattern"
+  add_guide lane1_$color $x0 [expr {$south_y + $sram_height}] [expr {min($x1, $zone_x)}] $band_y0 "^u_lane1\\.$pattern"
+}
+
+# Each colour's linear value (bits 28 to 41 red, 14 to 27 green, 0 to 13
+# blue) starts at the west end of its strip. The wire from the degamma in
+# the west strip then falls to D2, which has slack to spare, and not to the
+# G1 multiply, which missed most on the blue strip farthest east.
+set linear_bits {r {2[89]|3[0-9]|4[01]} g {1[4-9]|2[0-7]} b {[0-9]|1[0-3]}}
+foreach color {r g b} north $north_row {
+  set x0 [expr {[um_of [$north getBBox] xMin] - $gap / 2}]
+  set x1 [expr {$x0 + 60}]
+  set pattern [string map [list BITS [dict get $linear_bits $color]] {\.linear\\\[(BITS)\\\]$}]
+  add_guide lane0_linear_$color $x0 $band_y1 $x1 $north_y "^u_lane0$pattern"
+  add_guide lane1_linear_$color $x0 [expr {$south_y + $sram_height}] $x1 $band_y0 "^u_lane1$pattern"
 }
 
 # ----------------------------------------------------------------
@@ -295,7 +351,7 @@ proc place_edge_pins {patterns edge from to layers} {
 
 set channel_middle [expr {$channel_x + $channel_width / 2}]
 set strip_middle   [expr {$core_x + $west_strip / 2}]
-set upper_band     [expr {($zone_y + $zone_height + $north_y) / 2}]
+set upper_band     [expr {($zone_top + $north_y) / 2}]
 set lower_band     [expr {($zone_y + $south_y + $sram_height) / 2}]
 
 # West: pixels and backlight in, each lane's half of the edge
@@ -305,7 +361,7 @@ place_edge_pins pclk west $core_middle $core_middle Metal3
 place_edge_pins {pix_in_vsync pix_in_ready} west [expr {$core_middle - 12}] [expr {$core_middle - 8}] Metal3
 place_edge_pins {pix_in_data1* bl_in1*} west [expr {$core_middle - 320}] [expr {$core_middle - 60}] Metal3
 
-# East: pixels out, in the bands between the macros
+# East: pixels out, in the gaps between the zone memory and the SRAM rows
 place_edge_pins {pix_out_data0* pix_out_valid pix_out_de pix_out_hsync pix_out_vsync pix_out_ready} east \
   [expr {$upper_band - 60}] [expr {$upper_band + 60}] Metal3
 place_edge_pins {pix_out_data1*} east [expr {$lower_band - 50}] [expr {$lower_band + 50}] Metal3
@@ -341,10 +397,16 @@ add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 45.6 -spacing 18.8 -offset 11.4
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
-# The SRAMs' supply pins run upright on Metal4; Metal5 straps cross them
-define_pdn_grid -name sram -macro -cells $sram_masters -halo [list $sram_halo $sram_halo $sram_halo $sram_halo] -grid_over_boundary
+# The regamma SRAMs' supply pins run upright on Metal4; Metal5 straps cross them
+set halo [list $sram_halo $sram_halo $sram_halo $sram_halo]
+define_pdn_grid -name sram -macro -cells $regamma_master -halo $halo -grid_over_boundary
 add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 12.0 -spacing 4.0 -offset 2.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+# Turned upright, the zone memory's Metal4 pins lie across the TopMetal1
+# straps and meet them in via stacks
+define_pdn_grid -name zone -macro -cells $zone_master -halo $halo -grid_over_boundary
+add_pdn_connect -grid zone -layers {Metal4 TopMetal1}
 
 pdngen

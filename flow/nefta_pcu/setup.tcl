@@ -5,7 +5,8 @@
 set design     nefta_pcu
 set build_dir  [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 set report_dir $build_dir/reports
-set threads    8
+# Results repeat exactly only at one thread count; releases use 8
+set threads    [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # Placement and repair have no random step; the router takes this seed
 set seed       42
@@ -62,14 +63,24 @@ set pass_buffer   {sg13g2_buf_1 A X}
 set site           CoreSite
 set utilization    0.53
 set aspect_ratio   1.5
+
+# Frozen at RTL freeze from the routed cell area at 53%, on the site and
+# row grid
+set core_width     1934.88
+set core_height    1292.76
+set die_width      1954.88
+set die_height     1312.76
 set core_margin    10.0
 set channel_width  100.0
 set west_strip_min 300.0
 set sram_gap       10.0
 set sram_halo      5.0
 
-# Area grown after synthesis, besides the scan flops
+# Area grown after synthesis, besides the scan flops; only reported
 set tree_repair_growth 0.18
+
+# The zone unit's registers start in a band this tall across the middle
+set zone_band      160.0
 
 # Signals route on Metal1 to Metal5
 set signal_min Metal1
@@ -93,6 +104,14 @@ set scan_cells {
 # ----------------------------------------------------------------
 
 set place_density    0.62
+
+# Electrical repair keeps 20% under the slew and capacitance limits, since
+# routed wires outgrow their placement estimates and the SRAM pins' slew
+# limits at the typical corner lie 20% under those at the slow corner.
+# Wires over 1500 um get repeaters. Shorter limits slow the wires down: the
+# buffers' break-even length is 1471 um (RSZ-0065), and a 500 um limit put
+# 760 buffers on 540 nets and stopped the routed repair with GRT-0232.
+set design_repair {-match_cell_footprint -slew_margin 20 -cap_margin 20 -max_wire_length 1500}
 set setup_margin     0.05
 set max_buffer_share 20
 
