@@ -133,7 +133,7 @@ views: final gds
 #  Model, bench and project checks
 # ----------------------------------------------------------------
 
-.PHONY: model-check bench check-resets check-resets-fault stage-table stage-table-fault picture picture-final picture-routed
+.PHONY: model-check bench check-resets check-resets-fault stage-table stage-table-fault picture picture-final picture-routed zone-detour
 .PHONY: scan-shift scan-shift-fault fourstate fourstate-fault check-topmetal2 check-topmetal2-fault
 
 model-check:
@@ -158,6 +158,10 @@ picture: place
 	PICTURE_DB=$(PLACED) PICTURE_BOXES=$(FLOW_BUILD)/reports/placed_boxes.txt $(OPENROAD) scripts/dump_placement.tcl
 	klayout -zz -r scripts/layout_picture.py -rd boxes=$(FLOW_BUILD)/reports/placed_boxes.txt \
 	  -rd png=$(FLOW_BUILD)/reports/placed.png
+
+# Routed length of the zone unit's nets on the tree database
+zone-detour: clock
+	DETOUR_DB=$(FLOW_BUILD)/6_clock_tree.odb DETOUR_OUT=$(FLOW_BUILD)/reports/zone_detour $(OPENROAD) scripts/zone_detour.tcl
 
 # The released block by unit, without wires or supply straps
 picture-final: final
