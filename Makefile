@@ -113,27 +113,77 @@ clean-flow:
 #  Hand-off views
 # ----------------------------------------------------------------
 
-.PHONY: views
+.PHONY: views check-views check-views-fault
 
-VIEWS     ?= build/views
-VIEW_FROM := VIEW_DB=$(FINAL).odb VIEW_SPEF=$(FINAL).spef
+VIEWS       ?= build/views
+VIEWS_FAULT ?= build/views_fault
+VIEW_RULES  := $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+VIEW_FROM   := VIEW_DB=$(FINAL).odb
 
-# The timing models are written one corner a session
+# The views and their checks have their own OpenROAD command, because a
+# change to OPENROAD changes every stage's stamp and reruns the flow
+VIEW_OPENROAD ?= $(OPENROAD)
+VIEW_WRITE    := $(VIEW_OPENROAD) flow/lib/views.tcl
+VIEW_CHECK    := $(VIEW_OPENROAD) scripts/read_views.tcl
+
+# Each corner is extracted and modelled in sessions of its own
 views: final gds
-	@mkdir -p $(VIEWS)
-	VIEW_KIND=lef VIEW_DB=$(FINAL).odb VIEW_OUT=$(VIEWS)/nefta_pcu.lef $(OPENROAD) flow/lib/views.tcl
-	VIEW_KIND=liberty VIEW_CORNER=slow $(VIEW_FROM) VIEW_OUT=$(VIEWS)/nefta_pcu_slow.lib $(OPENROAD) flow/lib/views.tcl
-	VIEW_KIND=liberty VIEW_CORNER=fast $(VIEW_FROM) VIEW_OUT=$(VIEWS)/nefta_pcu_fast.lib $(OPENROAD) flow/lib/views.tcl
-	cp $(FINAL).v $(VIEWS)/nefta_pcu.v
-	cp $(FINAL).spef $(VIEWS)/nefta_pcu.spef
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)
 	cp $(FINAL).gds $(VIEWS)/nefta_pcu.gds
-	cp constraints/nefta_pcu_func.sdc $(VIEWS)/nefta_pcu.sdc
+	VIEW_KIND=lef $(VIEW_FROM) VIEW_OUT=$(VIEWS)/nefta_pcu.lef $(VIEW_WRITE)
+	VIEW_KIND=netlist $(VIEW_FROM) VIEW_OUT=$(VIEWS)/nefta_pcu.v $(VIEW_WRITE)
+	VIEW_KIND=spef VIEW_CORNER=slow VIEW_RULES=$(VIEW_RULES) $(VIEW_FROM) VIEW_OUT=$(VIEWS)/nefta_pcu_slow.spef $(VIEW_WRITE)
+	VIEW_KIND=spef VIEW_CORNER=fast VIEW_RULES=$(VIEW_RULES) $(VIEW_FROM) VIEW_OUT=$(VIEWS)/nefta_pcu_fast.spef $(VIEW_WRITE)
+	VIEW_KIND=liberty VIEW_CORNER=slow VIEW_SPEF=$(VIEWS)/nefta_pcu_slow.spef $(VIEW_FROM) VIEW_OUT=$(VIEWS)/nefta_pcu_slow.lib $(VIEW_WRITE)
+	VIEW_KIND=liberty VIEW_CORNER=fast VIEW_SPEF=$(VIEWS)/nefta_pcu_fast.spef $(VIEW_FROM) VIEW_OUT=$(VIEWS)/nefta_pcu_fast.lib $(VIEW_WRITE)
+	cp constraints/nefta_pcu_func.sdc constraints/nefta_pcu_shift.sdc $(VIEWS)
+	scripts/views_manifest.sh $(VIEWS) nefta_pcu.gds=$(FINAL).gds nefta_pcu.lef=$(FINAL).odb \
+	  nefta_pcu.v=$(FINAL).odb nefta_pcu_power.v=$(FINAL).odb \
+	  nefta_pcu_slow.spef=$(FINAL).odb,$(VIEW_RULES) nefta_pcu_fast.spef=$(FINAL).odb,$(VIEW_RULES) \
+	  nefta_pcu_slow.lib=$(FINAL).odb,$(VIEWS)/nefta_pcu_slow.spef,constraints/nefta_pcu_func.sdc \
+	  nefta_pcu_fast.lib=$(FINAL).odb,$(VIEWS)/nefta_pcu_fast.spef,constraints/nefta_pcu_func.sdc \
+	  nefta_pcu_func.sdc=constraints/nefta_pcu_func.sdc nefta_pcu_shift.sdc=constraints/nefta_pcu_shift.sdc
+
+check-views: views
+	CHECK_VIEWS=$(VIEWS) $(VIEW_CHECK)
+	CHECK_VIEWS=$(VIEWS) CHECK_CORNER=slow CHECK_MODE=func $(VIEW_CHECK)
+	CHECK_VIEWS=$(VIEWS) CHECK_CORNER=slow CHECK_MODE=shift $(VIEW_CHECK)
+	CHECK_VIEWS=$(VIEWS) CHECK_CORNER=fast CHECK_MODE=func $(VIEW_CHECK)
+	CHECK_VIEWS=$(VIEWS) CHECK_CORNER=fast CHECK_MODE=shift $(VIEW_CHECK)
+	CHECK_VIEWS=$(VIEWS) $(YOSYS) scripts/read_views_netlists.tcl
+
+# A LEF without one pin, a slow SPEF without its first net, a functional
+# SDC naming a port that does not exist and a power netlist with one cell
+# off VDD must fail. The copies hold hard links, so each damaged file is
+# removed before it is written anew.
+check-views-fault: views
+	rm -rf $(VIEWS_FAULT)
+	mkdir -p $(VIEWS_FAULT)
+	cp -al $(VIEWS) $(VIEWS_FAULT)/lef
+	rm $(VIEWS_FAULT)/lef/nefta_pcu.lef
+	sed '/^  PIN pix_out_valid$$/,/^  END pix_out_valid$$/d' $(VIEWS)/nefta_pcu.lef > $(VIEWS_FAULT)/lef/nefta_pcu.lef
+	! CHECK_VIEWS=$(VIEWS_FAULT)/lef $(VIEW_CHECK) > $(VIEWS_FAULT)/lef.log 2>&1
+	grep '^FAIL block: pin pix_out_valid is output in nefta_pcu_slow.lib and missing in nefta_pcu.lef$$' $(VIEWS_FAULT)/lef.log
+	cp -al $(VIEWS) $(VIEWS_FAULT)/timing
+	rm $(VIEWS_FAULT)/timing/nefta_pcu_slow.spef $(VIEWS_FAULT)/timing/nefta_pcu_func.sdc
+	awk '/^\*D_NET/ && !done {skip = 1} !skip {print} skip && /^\*END/ {skip = 0; done = 1}' \
+	  $(VIEWS)/nefta_pcu_slow.spef > $(VIEWS_FAULT)/timing/nefta_pcu_slow.spef
+	sed 's/pix_out_ready}/pix_out_rdy}/' $(VIEWS)/nefta_pcu_func.sdc > $(VIEWS_FAULT)/timing/nefta_pcu_func.sdc
+	! CHECK_VIEWS=$(VIEWS_FAULT)/timing CHECK_CORNER=slow CHECK_MODE=func $(VIEW_CHECK) > $(VIEWS_FAULT)/timing.log 2>&1
+	grep '^FAIL slow func: nefta_pcu_slow.spef leaves drivers with loads unannotated: 1, first' $(VIEWS_FAULT)/timing.log
+	grep "^FAIL slow func: \[WARNING STA-0366\] port 'pix_out_rdy' not found" $(VIEWS_FAULT)/timing.log
+	cp -al $(VIEWS) $(VIEWS_FAULT)/power
+	rm $(VIEWS_FAULT)/power/nefta_pcu_power.v
+	sed '0,/\.VDD(VDD)/s//.VDD()/' $(VIEWS)/nefta_pcu_power.v > $(VIEWS_FAULT)/power/nefta_pcu_power.v
+	! CHECK_VIEWS=$(VIEWS_FAULT)/power $(YOSYS) scripts/read_views_netlists.tcl > $(VIEWS_FAULT)/power.log 2>&1
+	grep '^ERROR: Assertion failed: selection is not empty: c:\* @powered %d' $(VIEWS_FAULT)/power.log
 
 # ----------------------------------------------------------------
 #  Model, bench and project checks
 # ----------------------------------------------------------------
 
-.PHONY: model-check bench check-resets check-resets-fault stage-table stage-table-fault picture picture-routed
+.PHONY: model-check bench check-resets check-resets-fault stage-table stage-table-fault picture picture-routed pin-table
 .PHONY: scan-shift scan-shift-fault fourstate fourstate-fault check-topmetal2 check-topmetal2-fault
 
 model-check:
@@ -162,6 +212,10 @@ picture: place
 picture-routed: gds
 	mkdir -p $(FLOW_BUILD)/reports
 	klayout -zz -r scripts/gds_picture.py -rd gds=$(FINAL).gds -rd png=$(FLOW_BUILD)/reports/routed.png -rd width=900
+
+# The pin table of the integration notes is pasted from this report
+pin-table: final
+	PIN_DB=$(FINAL).odb PIN_TABLE=$(FLOW_BUILD)/reports/pin_table.rst $(OPENROAD) scripts/pin_table.tcl
 
 # ----------------------------------------------------------------
 #  Scan shift and four-state simulations
@@ -284,3 +338,51 @@ check-ir-sources-fault: check-ir-sources
 	mkdir -p $(FLOW_BUILD)/fault
 	sed '0,/TopMetal1", [0-9.]*, 61.340/s//TopMetal1", 1.000, 61.340/' signoff/nefta_pcu.power.toml > $(FLOW_BUILD)/fault/power.toml
 	! cmp -s $(FLOW_BUILD)/reports/power_sources.toml $(FLOW_BUILD)/fault/power.toml
+
+# ----------------------------------------------------------------
+#  Clone variant
+# ----------------------------------------------------------------
+
+.PHONY: variant-rtl stage-table-variant stage-table-clones stage-table-clones-fault
+
+VARIANT_PATCH := variant/clones_merged.patch
+VARIANT_DIR   := build/variant
+VARIANT_BUILD := build/flow_variant
+VARIANT_FILES := $(patsubst rtl/%,$(VARIANT_DIR)/rtl/%,$(sort $(wildcard rtl/*.sv)))
+VARIANT_STAGE ?= final
+
+variant_db.place := 5_detail_place
+variant_db.final := 9_final
+VARIANT_DB       := $(VARIANT_BUILD)/$(variant_db.$(VARIANT_STAGE))
+
+# Fuzz 0, so that a hunk whose context moved fails instead of landing elsewhere
+variant-rtl:
+	rm -rf $(VARIANT_DIR)/rtl
+	mkdir -p $(VARIANT_DIR)/rtl
+	cp rtl/*.sv $(VARIANT_DIR)/rtl
+	patch -d $(VARIANT_DIR) -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch -r - < $(VARIANT_PATCH)
+
+# Only the placed and the routed database are read, the latter with its SPEF
+stage-table-variant: variant-rtl
+	@test -n "$(variant_db.$(VARIANT_STAGE))" || { echo "VARIANT_STAGE must be place or final"; exit 1; }
+	$(MAKE) --no-print-directory FLOW_BUILD=$(VARIANT_BUILD) RTL_FILES="$(VARIANT_FILES)" $(VARIANT_STAGE)
+	mkdir -p $(VARIANT_BUILD)/reports
+	FLOW_BUILD=$(VARIANT_BUILD) STAGE_DB=$(VARIANT_DB).odb STAGE_FLOW=$(variant_db.$(VARIANT_STAGE)) \
+	  $(if $(filter final,$(VARIANT_STAGE)),STAGE_SPEF=$(VARIANT_DB).spef) \
+	  STAGE_TABLE=$(VARIANT_BUILD)/reports/stage_table_routed.txt $(OPENROAD) scripts/stage_table.tcl
+
+CLONES_AFTER  ?= build/flow/reports/stage_table_routed.txt
+CLONES_BEFORE ?= $(VARIANT_BUILD)/reports/stage_table_routed.txt
+CLONES_TABLE  ?= $(VARIANT_BUILD)/reports/stage_table_clones.txt
+
+stage-table-clones:
+	python3 scripts/stage_table_clones.py $(CLONES_AFTER) $(CLONES_BEFORE) $(CLONES_TABLE)
+
+# A before table that lost the row of lane 1's merged knee set must fail
+stage-table-clones-fault:
+	mkdir -p $(VARIANT_BUILD)/fault
+	grep -v '^u_lane1\.knee_q ' $(CLONES_BEFORE) > $(VARIANT_BUILD)/fault/stage_table_routed.txt
+	test $$(wc -l < $(VARIANT_BUILD)/fault/stage_table_routed.txt) -eq $$(( $$(wc -l < $(CLONES_BEFORE)) - 1 ))
+	! python3 scripts/stage_table_clones.py $(CLONES_AFTER) $(VARIANT_BUILD)/fault/stage_table_routed.txt \
+	  $(VARIANT_BUILD)/fault/stage_table_clones.txt 2> $(VARIANT_BUILD)/fault/stage_table_clones.log
+	grep -q 'no merged register in place of u_lane1.u_gain_r.knee_q' $(VARIANT_BUILD)/fault/stage_table_clones.log

@@ -28,11 +28,13 @@ if {[info exists ::env(STAGE_SPEF)]} {
 #  Stage endpoints
 # ----------------------------------------------------------------
 
-# Registers that close each stage, by lane-relative instance pattern
+# Registers that close each stage, by lane-relative instance pattern. R2
+# and G1 also name the merged registers of the clone variant.
 set stages {
   R1 {u_reciprocal.product_q* u_reciprocal.round_up_q* u_reciprocal.seed_q* u_reciprocal.shift_q*}
-  R2 {u_reciprocal.gain_r_q* u_reciprocal.gain_g_q* u_reciprocal.gain_b_q* u_reciprocal.*gain_zone_q*}
-  G1 {compensated_?* u_gain_?.knee_q* u_gain_?.slope_q*}
+  R2 {u_reciprocal.gain_r_q* u_reciprocal.gain_g_q* u_reciprocal.gain_b_q* u_reciprocal.*gain_zone_q*
+      u_reciprocal.gain_q*}
+  G1 {compensated_?* u_gain_?.knee_q* u_gain_?.slope_q* knee_q* slope_q*}
   K1 {u_knee_?.sum_q* u_knee_?.carry_q* u_knee_?.above_q* u_knee_?.base_q*}
   K2 {u_regamma_?.fraction_k2_q* u_regamma_?.code_k2_q*}
 }
@@ -139,28 +141,54 @@ proc logical_fanout {net} {
   return $count
 }
 
-set block [ord::get_db_block]
+# Bits, largest fanout of a bit and worst slack from the register
+proc register_row {cells} {
+  set fanout 0
+  foreach cell $cells {
+    set q_pin [[sta::sta_to_db_inst $cell] findITerm Q]
+    if {$q_pin eq "NULL" || [$q_pin getNet] eq "NULL"} continue
+    set loads [logical_fanout [$q_pin getNet]]
+    if {$loads > $fanout} {
+      set fanout $loads
+    }
+  }
+  return [list [llength $cells] $fanout [worst_from $cells]]
+}
+
+# Merged registers of the clone variant, each with the clones it stands for
+set merges {
+  u_reciprocal.gain_q {u_reciprocal.gain_r_q u_reciprocal.gain_g_q u_reciprocal.gain_b_q u_reciprocal.*gain_zone_q}
+  knee_q              {u_gain_r.knee_q u_gain_g.knee_q u_gain_b.knee_q}
+  slope_q             {u_gain_r.slope_q u_gain_g.slope_q u_gain_b.slope_q}
+}
+
 set clone_rows {}
+set merged_clones [dict create]
 foreach lane {u_lane0 u_lane1} {
   foreach clone $clones {
     set cells [get_cells -quiet $lane.$clone*]
-    if {![llength $cells]} {
-      if {$lane eq "u_lane1" && $clone eq "u_reciprocal.*gain_zone_q"} continue
-      lappend faults "$lane.$clone: no register matches"
+    if {[llength $cells]} {
+      lappend clone_rows [list $lane.$clone {*}[register_row $cells]]
       continue
     }
-    set fanout 0
-    foreach cell $cells {
-      set q_pin [[sta::sta_to_db_inst $cell] findITerm Q]
-      if {$q_pin eq "NULL" || [$q_pin getNet] eq "NULL"} continue
-      set loads [logical_fanout [$q_pin getNet]]
-      if {$loads > $fanout} {
-        set fanout $loads
+    if {$lane eq "u_lane1" && $clone eq "u_reciprocal.*gain_zone_q"} continue
+    set register ""
+    dict for {merged replaced} $merges {
+      if {$clone in $replaced && [llength [get_cells -quiet $lane.$merged*]]} {
+        set register $merged
       }
     }
-    set slack [worst_from $cells]
-    lappend clone_rows [list $lane.$clone [llength $cells] $fanout $slack]
+    if {$register eq ""} {
+      lappend faults "$lane.$clone: no cloned or merged register matches"
+      continue
+    }
+    dict lappend merged_clones $lane.$register $lane.$clone
   }
+}
+
+set merged_rows {}
+dict for {register replaced} $merged_clones {
+  lappend merged_rows [list $register {*}[register_row [get_cells $register*]] $replaced]
 }
 
 # ----------------------------------------------------------------
@@ -169,17 +197,31 @@ foreach lane {u_lane0 u_lane1} {
 
 set channel [open $output w]
 puts $channel "database $database, corner $corner, parasitics [expr {[info exists ::env(STAGE_SPEF)] ? $::env(STAGE_SPEF) : {estimated from placement}}]"
+if {[info exists ::env(STAGE_FLOW)]} {
+  puts $channel "flow stage $::env(STAGE_FLOW)"
+}
 puts $channel ""
 puts $channel [format "%-8s %-6s %6s %10s  %s" lane stage pins "slack ns" verdict]
 foreach row $rows {
   lassign $row lane stage pins slack verdict
   puts $channel [format "%-8s %-6s %6d %10.3f  %s" $lane $stage $pins $slack $verdict]
 }
-puts $channel ""
-puts $channel [format "%-34s %5s %7s %10s" "cloned register" bits fanout "slack ns"]
-foreach row $clone_rows {
-  lassign $row name bits fanout slack
-  puts $channel [format "%-34s %5d %7d %10s" $name $bits $fanout [expr {$slack eq "" ? "untimed" : [format %.3f $slack]}]]
+if {[llength $clone_rows] || ![llength $merged_rows]} {
+  puts $channel ""
+  puts $channel [format "%-34s %5s %7s %10s" "cloned register" bits fanout "slack ns"]
+  foreach row $clone_rows {
+    lassign $row name bits fanout slack
+    puts $channel [format "%-34s %5d %7d %10s" $name $bits $fanout [expr {$slack eq "" ? "untimed" : [format %.3f $slack]}]]
+  }
+}
+if {[llength $merged_rows]} {
+  puts $channel ""
+  puts $channel [format "%-34s %5s %7s %10s  %s" "merged register" bits fanout "slack ns" "in place of"]
+  foreach row $merged_rows {
+    lassign $row name bits fanout slack replaced
+    puts $channel [format "%-34s %5d %7d %10s  %s" $name $bits $fanout \
+      [expr {$slack eq "" ? "untimed" : [format %.3f $slack]}] [join $replaced " "]]
+  }
 }
 foreach fault $faults {
   puts $channel "FAIL $fault"

@@ -1,5 +1,5 @@
 # ================================================================
-#  views.tcl  Abstract LEF and timing models of the block
+#  views.tcl  Abstract, netlists, parasitics and timing models
 # ================================================================
 
 source flow/lib/common.tcl
@@ -40,12 +40,31 @@ if {$view_kind eq "lef"} {
   exit
 }
 
-if {$view_kind ne "liberty"} {
-  error "VIEW_KIND must be lef or liberty, not $view_kind"
+# ----------------------------------------------------------------
+#  Netlists
+# ----------------------------------------------------------------
+
+# Fill cells hold no device, so chip-level LVS finds nothing of theirs to
+# match and both netlists leave them out (the kit has no tap cell). The
+# antenna diodes stay, because they are devices in the layout and the SPEF
+# names their pins.
+if {$view_kind eq "netlist"} {
+  source flow/nefta_pcu/route.tcl
+  read_views
+  read_db $::env(VIEW_DB)
+  set power_out [file rootname $view_out]_power.v
+  write_verilog -remove_cells $filler_cells $view_out
+  write_verilog -include_pwr_gnd -remove_cells $filler_cells $power_out
+  puts "wrote $view_out and $power_out"
+  exit
+}
+
+if {$view_kind ni {spef liberty}} {
+  error "VIEW_KIND must be lef, netlist, spef or liberty, not $view_kind"
 }
 
 # ----------------------------------------------------------------
-#  Timing model of one corner
+#  Corner
 # ----------------------------------------------------------------
 
 # One corner a session. With both loaded, the fast model gets the slow
@@ -57,6 +76,26 @@ if {![dict exists $corners $view_corner]} {
 set corners [dict create $view_corner [dict get $corners $view_corner]]
 read_views
 read_db $::env(VIEW_DB)
+
+# ----------------------------------------------------------------
+#  Parasitics of one corner
+# ----------------------------------------------------------------
+
+# The kit's OpenRCX rules from its reference extractor are one nominal set
+# (IHP_rcx_patterns.rules), so the slow and the fast SPEF are both nominal
+# extractions with that file. Its min and max sets made with open-source
+# tools give two and a half to three times its wire capacitance on this
+# block and are not used.
+if {$view_kind eq "spef"} {
+  extract_parasitics -ext_model_file $::env(VIEW_RULES)
+  write_spef $view_out
+  puts "wrote $view_out"
+  exit
+}
+
+# ----------------------------------------------------------------
+#  Timing model of one corner
+# ----------------------------------------------------------------
 
 # Without a SPEF the wires are estimated from placement
 if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
