@@ -64,3 +64,34 @@ arrival (1.927 ns):
 After the tree and the hold and setup repair, the placed design read a slow
 WNS of -0.179 ns (TNS -0.185 ns, one reciprocal stage) and met hold at both
 corners (slow +0.138 ns, fast +0.050 ns).
+
+4 Skew trim after the tree (not used)
+=====================================
+
+The skew budget of 300 ps between pclk registers (specification, section
+10) was missed by run N's tree (0.608 ns at the slow corner, make
+clock-report). Its late registers were the zone unit's accumulators, which
+hang two buffer levels below their clock gate (2.29 ns), and its early ones
+split groups and free leaves (1.66 ns).
+
+A trim step was tried on the clock-tree database of the first upright-memory
+trial (placement estimates, slow corner). In each of four passes every pclk
+gate and free leaf buffer whose registers missed the mean arrival by over
+80 ps moved its clock input to the net of the free tree, within 300 um,
+whose arrival brought them nearest to the mean; early ones with no such net
+got sg13g2_buf_8 stages in front. The spread grew instead of shrinking:
+
+.. code-block:: text
+
+   skew trim: 3859 registers, 1.727 to 2.185 ns, mean 1.889 ns
+   skew trim: 3859 registers, 1.608 to 2.825 ns, mean 2.059 ns
+   skew trim: 3859 registers, 1.779 to 2.786 ns, mean 2.016 ns
+   skew trim: 3794 registers, 1.783 to 2.467 ns, mean 2.008 ns
+
+A moved branch adds its load and wire to every other sink of the net it
+joins, which the per-move estimate left out. In the last pass 65 registers
+no longer had a pclk arrival at all; that was not traced further. An
+earlier version of the step, which did not keep to the pclk tree, moved
+hclk gates onto pclk nets. The step was not put into the flow. With the level balancing of section 2 and run O's
+tree (runs/routing.rst), this is the third attempt at the skew budget; the
+miss stays in signoff/pending with its figure.

@@ -275,7 +275,10 @@ foreach stage {stage1 stage2} {
 # The lanes, their colour strips, the degamma points and the zone unit have
 # guides, not fences. Nearly every register of a lane lies in its half, and
 # most of the others in their own guide.
-set guides [dict create lane0 0.9 lane1 0.9 degamma_points 0.5 zone 0.5]
+# The zone unit's band is 160 um tall, smaller than the unit at placement
+# density, so it only starts the unit there; a fifth of its registers must
+# stay in it (run O kept 23%).
+set guides [dict create lane0 0.9 lane1 0.9 degamma_points 0.5 zone 0.2]
 foreach lane {lane0 lane1} {
   foreach color {r g b} {
     dict set guides ${lane}_$color 0.5

@@ -12,8 +12,9 @@ set ceiling  2.5
 read_views
 read_db $database
 
-# Extracted parasitics come only from a routed database, whose clocks are built
-if {[info exists ::env(STAGE_SPEF)]} {
+# A routed database, read with its SPEF, and a globally routed one have
+# their clock trees built
+if {[info exists ::env(STAGE_SPEF)] || [info exists ::env(STAGE_TREE)]} {
   set ::clock_tree_built 1
 }
 read_sdc [expr {[info exists ::env(STAGE_SDC)] ? $::env(STAGE_SDC) : $sdc_func}]
