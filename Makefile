@@ -359,7 +359,7 @@ check-ir-sources-fault: check-ir-sources
 #  Clone variant
 # ----------------------------------------------------------------
 
-.PHONY: variant-rtl stage-table-variant stage-table-global-route stage-table-clones stage-table-clones-fault
+.PHONY: variant-rtl stage-table-variant stage-table-tree stage-table-clones stage-table-clones-fault
 
 VARIANT_PATCH := variant/clones_merged.patch
 VARIANT_DIR   := build/variant
@@ -367,9 +367,9 @@ VARIANT_BUILD := build/flow_variant
 VARIANT_FILES := $(patsubst rtl/%,$(VARIANT_DIR)/rtl/%,$(sort $(wildcard rtl/*.sv)))
 VARIANT_STAGE ?= final
 
-variant_db.place        := 5_detail_place
-variant_db.global-route := 7_global_route
-variant_db.final        := 9_final
+variant_db.place := 5_detail_place
+variant_db.clock := 6_clock_tree
+variant_db.final := 9_final
 VARIANT_DB       := $(VARIANT_BUILD)/$(variant_db.$(VARIANT_STAGE))
 
 # Fuzz 0, so that a hunk whose context moved fails instead of landing elsewhere
@@ -379,21 +379,21 @@ variant-rtl:
 	cp rtl/*.sv $(VARIANT_DIR)/rtl
 	patch -d $(VARIANT_DIR) -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch -r - < $(VARIANT_PATCH)
 
-# The placed and globally routed databases are read with placement
-# estimates, the routed one with its SPEF
+# The placed database and the tree's are read with placement estimates,
+# the routed one with its SPEF
 stage-table-variant: variant-rtl
-	@test -n "$(variant_db.$(VARIANT_STAGE))" || { echo "VARIANT_STAGE must be place, global-route or final"; exit 1; }
+	@test -n "$(variant_db.$(VARIANT_STAGE))" || { echo "VARIANT_STAGE must be place, clock or final"; exit 1; }
 	$(MAKE) --no-print-directory FLOW_BUILD=$(VARIANT_BUILD) RTL_FILES="$(VARIANT_FILES)" $(VARIANT_STAGE)
 	mkdir -p $(VARIANT_BUILD)/reports
 	FLOW_BUILD=$(VARIANT_BUILD) STAGE_DB=$(VARIANT_DB).odb STAGE_FLOW=$(variant_db.$(VARIANT_STAGE)) \
 	  $(if $(filter final,$(VARIANT_STAGE)),STAGE_SPEF=$(VARIANT_DB).spef) \
-	  $(if $(filter global-route,$(VARIANT_STAGE)),STAGE_TREE=1) \
+	  $(if $(filter clock,$(VARIANT_STAGE)),STAGE_TREE=1) \
 	  STAGE_TABLE=$(VARIANT_BUILD)/reports/stage_table_routed.txt $(OPENROAD) scripts/stage_table.tcl
 
-# The same stage table on the released flow's globally routed database
-stage-table-global-route: global-route
-	STAGE_DB=$(FLOW_BUILD)/7_global_route.odb STAGE_FLOW=7_global_route STAGE_TREE=1 \
-	  STAGE_TABLE=$(FLOW_BUILD)/reports/stage_table_global_route.txt $(OPENROAD) scripts/stage_table.tcl
+# The same stage table on the released flow's tree database
+stage-table-tree: clock
+	STAGE_DB=$(FLOW_BUILD)/6_clock_tree.odb STAGE_FLOW=6_clock_tree STAGE_TREE=1 \
+	  STAGE_TABLE=$(FLOW_BUILD)/reports/stage_table_tree.txt $(OPENROAD) scripts/stage_table.tcl
 
 CLONES_AFTER  ?= build/flow/reports/stage_table_routed.txt
 CLONES_BEFORE ?= $(VARIANT_BUILD)/reports/stage_table_routed.txt
