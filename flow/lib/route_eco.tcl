@@ -137,7 +137,18 @@ dict for {name net} $touched {
   }
 }
 puts "ECO nets to route again: [dict size $touched]"
-global_route -end_incremental -congestion_report_file $report_dir/8_1_eco.congestion.rpt
+
+# The incremental route of these nets ran for over half an hour in maze
+# routing on one thread in runs M and O (GRT-0232 in run M). The router
+# cannot reuse the old wires into the SRAM pins either (DRT-1010), so every
+# signal net loses its wires and is routed again from a full global route.
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {![$net isSpecial] && $wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -congestion_report_file $report_dir/8_1_eco.congestion.rpt
 
 # ----------------------------------------------------------------
 #  Fill, routes and antennas
