@@ -150,6 +150,12 @@ foreach net [$block getNets] {
 }
 global_route -congestion_report_file $report_dir/8_1_eco.congestion.rpt
 
+# Antenna diodes go in on the new global routes, as in the global-route
+# stage. Inserted only after the detailed route, 124 of them moved enough
+# cells that the reroute took 25 minutes and left 126 nets over.
+repair_antennas $antenna_diode -iterations $antenna_rounds -ratio_margin $antenna_margin
+check_placement -verbose
+
 # ----------------------------------------------------------------
 #  Fill, routes and antennas
 # ----------------------------------------------------------------
