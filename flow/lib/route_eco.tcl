@@ -183,15 +183,10 @@ if {[catch route_details message]} {
   route_details
 }
 
-set round 0
-while {[check_antennas] > 0 && $round < $antenna_reroutes} {
-  remove_fillers
-  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
-  filler_placement $filler_cells
-  global_connect
-  route_details
-  incr round
-}
+# No antenna round follows the full route here. After the ECO's reroute,
+# each round's diodes moved enough cells that the router took 25 to 35
+# minutes to converge again and left as many nets over as before (124 and
+# then 126 in run O).
 check_antennas -report_file $report_dir/8_1_eco.antennas.txt
 
 save_stage 8_1_eco
