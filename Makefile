@@ -284,7 +284,7 @@ check-topmetal2-fault: gds
 .PHONY: scan-shift-routed stage-table-routed clock-report clock-report-fault outline ir-sources check-ir-sources check-ir-sources-fault signoff drc-extra
 
 scan-shift-routed: final
-	tclsh scripts/scan_shift/scan_shift.tcl -db $(FINAL).odb \
+	tclsh scripts/scan_shift/scan_shift.tcl -db $(FINAL).odb -renames $(FLOW_BUILD)/reports/9_final.renamed.txt \
 	  -out build/scan/routed
 
 stage-table-routed: final

@@ -13,13 +13,26 @@ set block [ord::get_db_block]
 #  Names
 # ----------------------------------------------------------------
 
-# Synthesis gives the frame bus's stage-2 flops their register names; a
-# flop named after a port would be read as a port node from the SPEF
-foreach inst [$block getInsts] {
-  if {[string match fb_out* [$inst getName]]} {
-    error "[$inst getName] is named after an output port"
-  }
+# Synthesis names a flop that drives an output port straight after the
+# port (the frame bus's stage-2 flops get their register names there). A
+# SPEF reader then takes a node of the port's net for a pin of the flop, so
+# such flops get a _q suffix here, listed for the scan shift comparison.
+set ports {}
+foreach bterm [$block getBTerms] {
+  dict set ports [$bterm getName] 1
 }
+set renamed [open $report_dir/9_final.renamed.txt w]
+foreach inst [$block getInsts] {
+  set old_name [$inst getName]
+  if {![dict exists $ports [string map {\\ ""} $old_name]]} continue
+  if {[regexp {^(.+)\\\[(\d+)\\\]$} $old_name all base bit]} {
+    $inst rename "${base}_q\\\[$bit\\\]"
+  } else {
+    $inst rename "${old_name}_q"
+  }
+  puts $renamed [list $old_name [$inst getName]]
+}
+close $renamed
 
 # ----------------------------------------------------------------
 #  Views
