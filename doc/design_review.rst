@@ -42,9 +42,10 @@ R7   high     After hresetn alone a stale queue slot       Flushes clear pointer
               drained into a table.                        synchronizers and hold not-empty low.        reset_sweep
 R8   medium   A full queue held the AHB bus while the      A write to a full queue gets ERROR and       bench run tables
               pixel output was stalled.                    sets a sticky flag.
-R9   high     Zone select and long wires did not fit       Parameters are selected one cycle early      placed timing, routed stage
-              K1 and G1.                                   into per-colour registers; the gain is       table with the clones (runs/);
-                                                           cloned per colour.                           lane 1 G1 still -0.459 ns
+R9   high     Zone select and long wires did not fit       Parameters are selected one cycle early      routed stage table of run O:
+              K1 and G1.                                   into per-colour registers; the gain is       lane 1 meets every stage (G1
+                                                           cloned per colour.                           +0.155, K1 +0.366 ns); lane 0
+                                                                                                        G1 -0.058 ns
 R10  high     R1 did not fit one cycle with scan flops.    Floor and normalization moved ahead of the   placed timing, routed stage
                                                            P0 register; R1 holds the seed ROM and the   table (runs/): R1 +0.770 and
                                                            first multiply; latency stays 10.            +0.982 ns
@@ -71,8 +72,8 @@ F2   medium   The feed points of section 11.3 (533 and     Feed points regenerat
               strap crosses its short VDD pins.            placed from it.
 F3   low      Section 11.3 described Metal5 straps over    Section 11.3 describes the grid as built.    floorplan check (straps by
               the cells that the grid does not have.                                                    layer); IR check of run O
-F4   medium   The upright memory's pins are reached only   None in the plan; the router's pin access    detailed route of run O (router
-              by Metal2 stubs running west, against        decides.                                     violations near the pin face)
+F4   medium   The upright memory's pins are reached only   None in the plan; the router's pin access    detailed route of run O: 0
+              by Metal2 stubs running west, against        decides.                                     router violations
               Metal2's direction, with pins 0.51 um
               apart.
 F5   low      The blue strips shrink to about 119,600      None; the guides are not fences, so the      global route overflow and placed
@@ -95,3 +96,11 @@ output buffer, the ranges of the gain and of c, the layer directions, the pin
 counts per edge, the frame bus in its channel, the SRAM input hold at both
 corners, the static IR estimate and the planned latency of 10 cycles were
 worked through and held.
+
+For the floorplan change, the outline arithmetic (564.80 + 100 + 3 x 416.64
++ 2 x 10.08 = 1,934.88 um), the legality of R270 for the zone memory, the
+gaps of about 134 um to the SRAM rows, the clock pin at the middle of the
+memory's face, the via stacks where five TopMetal1 straps cross the memory's
+supply pins, the Metal5 tracks left over it, the 65 east pins in their
+gaps, and the zone memory's read path into the band (about 5.2 ns of 6.8 ns
+allowed) were worked through and held.

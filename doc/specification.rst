@@ -706,7 +706,7 @@ Colour strips                below (lane 0) or above (lane 1) each SRAM, that
                              capture, I1 and T1 logic; P1 at the east edge
 Middle band, 160 um tall     zone unit, from the red column's east edge to the
                              zone memory's pins
-Zone memory, x 1802.88       R270, upright with its pins facing west, centred
+Zone memory, x 1812.96       R270, upright with its pins facing west, centred
                              vertically (y 264.60 to 1049.08)
 North-west corner            AHB slave, registers and queue write side
 ============================ ===================================================
@@ -725,9 +725,10 @@ traffic is the knee registers to the zone select of all six colour strips
 and the statistics from their G1 stages. The zone unit therefore takes the
 middle band between the two lanes, and the memory stands upright at the east
 end of that band, where the lanes pass nothing north or south. Horizontal
-Metal5 crosses it to the east edge. It stands 23.3 um back from the core's
-east edge, so that a VDD TopMetal1 strap runs along the middle of its short
-VDD pins (section 11.3), and the strip east of it is a placement blockage.
+Metal5 crosses it to the east edge. It stands 13.2 um back from the core's
+east edge, so that a VDD TopMetal1 strap crosses its short VDD pins a
+quarter of their length from the pin edge (section 11.3), and the strip
+east of it holds no cell rows.
 The east output pins of each lane lie in the gaps of about 134 um between
 the memory and the SRAM rows.
 
@@ -752,11 +753,11 @@ so its Metal4 supply pins lie across the TopMetal1 straps and meet them in
 via stacks without Metal5 straps. No shape is drawn on TopMetal2, which
 belongs to the chip. Static IR drop stays within 3% per rail with the supply
 fed at the crossings of the chip's TopMetal2 straps. The grid as built drops
-0.064% on VDD and 0.069% on VSS (run N, make signoff).
+0.066% on VDD and 0.067% on VSS (run O, make signoff).
 
 For the IR check the chip's TopMetal2 straps are taken as horizontal, one of
 each net every 100 um. The first VDD strap lies 50 um above the lower core
 edge and each VSS strap midway between two VDD straps. The block is fed only
-where such a strap crosses one of its TopMetal1 straps of the same net (533
-points on VDD and 504 on VSS in the frozen floorplan), so the drop along the
+where such a strap crosses one of its TopMetal1 straps of the same net (546
+points on VDD and 516 on VSS in the frozen floorplan), so the drop along the
 TopMetal1 straps between crossings counts.

@@ -19,29 +19,34 @@ L were routed to GDS and went through the whole sign-off run, whose figures
 
 The runs are listed in order below.
 
-=== ========== ========================== ============== ======== ====== ==== ======== === ======== ==============
-Run RTL        Change                     Stage reached  WNS ns   TNS ns Hold Overflow DRC Area mm2 Record
-=== ========== ========================== ============== ======== ====== ==== ======== === ======== ==============
-S1  2ec92d1    first synthesis, 33 points synthesis      -        -      -    -        -   -        synthesis_size
-S2  2ec92d1    first synthesis, 17 points synthesis      -        -      -    -        -   -        synthesis_size
-A   2ec92d1    stock global placement     detailed place -3.272   -195.4 -    -        -   -        placement
-B   d344a74    timing-driven placement    detailed place -0.802   -9.02  -    -        -   -        placement
-C   d344a74    guides per colour strip    detailed place -0.521   -4.96  -    -        -   -        placement
-D-F 06bf962 to flow variants, zone fixes  detailed place -1.17 to -10 to -    -        -   -        placement
+=== ========== ========================== ============== ======== ====== ===== ======== === ======== ==============
+Run RTL        Change                     Stage reached  WNS ns   TNS ns Hold  Overflow DRC Area mm2 Record
+=== ========== ========================== ============== ======== ====== ===== ======== === ======== ==============
+S1  2ec92d1    first synthesis, 33 points synthesis      -        -      -     -        -   -        synthesis_size
+S2  2ec92d1    first synthesis, 17 points synthesis      -        -      -     -        -   -        synthesis_size
+A   2ec92d1    stock global placement     detailed place -3.272   -195.4 -     -        -   -        placement
+B   d344a74    timing-driven placement    detailed place -0.802   -9.02  -     -        -   -        placement
+C   d344a74    guides per colour strip    detailed place -0.521   -4.96  -     -        -   -        placement
+D-F 06bf962 to flow variants, zone fixes  detailed place -1.17 to -10 to -     -        -   -        placement
     aac9d43                                              -1.64    -23
-G   e530b1a    heavier timing net weights detailed place -0.733   -3.99  -    -        -   -        placement
-H   df43380    R1 normalize, lookup at P0 detailed place -0.457   -3.50  -    -        -   -        placement
-I   95280af    D1 weight, lane 0 mux      detailed place -0.595   -1.80  -    -        -   -        placement
-J   6b1990d    seed lookup back in R1     detailed place +0.052   0.00   -    -        -   0.853    placement
-H0  df43380    clones merged (variant)    detailed place -1.071   -12.29 -    -        -   0.887    placement
-K   6b1990d    first clock tree and route GDS            -1.233   -12.49 -1.13 0       1   0.930    routing
-L   6226ce8    zone word register, tree   GDS            -0.705   -8.85  +0.04 0       0   0.932    routing
+G   e530b1a    heavier timing net weights detailed place -0.733   -3.99  -     -        -   -        placement
+H   df43380    R1 normalize, lookup at P0 detailed place -0.457   -3.50  -     -        -   -        placement
+I   95280af    D1 weight, lane 0 mux      detailed place -0.595   -1.80  -     -        -   -        placement
+J   6b1990d    seed lookup back in R1     detailed place +0.052   0.00   -     -        -   0.853    placement
+H0  df43380    clones merged (variant)    detailed place -1.071   -12.29 -     -        -   0.887    placement
+K   6b1990d    first clock tree and route GDS            -1.233   -12.49 -1.13 0        1   0.930    routing
+L   6226ce8    zone word register, tree   GDS            -0.705   -8.85  +0.04 0        0   0.932    routing
                fixes, routed ECO
-M   6226ce8    ECO resizing across        ECO global     -        -      -    stopped  -   -        routing
+M   6226ce8    ECO resizing across        ECO global     -        -      -     stopped  -   -        routing
                footprints, slow-net       route
                buffers
-N   6226ce8    ECO with slow-net buffers  GDS            -0.739   -11.50 +0.04 0       0   0.932    routing
-=== ========== ========================== ============== ======== ====== ==== ======== === ======== ==============
+N   6226ce8    ECO with slow-net buffers  GDS            -0.739   -11.50 +0.04 0        0   0.932    routing
+T0  6226ce8    frozen outline, zone       global route   -0.660   -131   -     stopped  -   -        zone_memory
+               memory flat                repair
+O   828609a    frozen outline, zone       GDS            -0.316   -4.12  +0.03 0        0   0.925    zone_memory,
+               memory upright, repair                                                                routing,
+               margins, ECO full route                                                               release
+=== ========== ========================== ============== ======== ====== ===== ======== === ======== ==============
 
 2 Records
 =========
@@ -54,12 +59,18 @@ N   6226ce8    ECO with slow-net buffers  GDS            -0.739   -11.50 +0.04 0
   changes that followed, with the stage table of the last run.
 * clock_tree.rst: the clock tree trials on the run J placement and the
   settings taken from them.
-* routing.rst: runs K and L from the clock tree to GDS, their sign-off runs
-  and own checks, and the fixes between them.
+* routing.rst: runs K, L, M, N and O from the clock tree to GDS, their
+  sign-off runs and own checks, and the fixes between them.
+* zone_memory.rst: the zone memory's place, trial T0 against run O.
+* release.rst: the views, the release run and the extra DRC rules of
+  release 1.0.
 
 Run K's hold figure is at the slow corner, where its beat-pipe clock arrived
 late; its overflow is that of the second global route (the first overflowed
 on 25 edges). Area is standard cells without fill. Run L's flow is that of
-commit 31183d3 and run N's that of commit 3dee491; runs/routed.png and
-runs/stage_table_routed.txt come from run N, and runs/signoff.csv holds its
+commit 31183d3 and run N's that of commit 3dee491; runs/routed.png comes
+from run N. Trial T0 stopped when the incremental route after its
+global-route repair ended in congestion. Run O's flow is that of commit
+e4f4bb2; runs/layout_O.png, runs/stage_table_routed.txt and
+runs/stage_table_clones.txt come from run O, and runs/signoff.csv holds its
 recorded sign-off figures.

@@ -249,3 +249,97 @@ the middle band round the zone memory, and lane 1's G1 blue multiply
 (-0.490 ns in the routed stage table on nominal extraction). Moving the zone
 memory out of the band that the zone unit and both lanes cross, and placing
 the floorplan on the frozen outline, are the next runs.
+
+5 Run O: upright zone memory on the frozen outline
+==================================================
+
+Run O is the first run on the frozen outline, with the zone memory upright
+at the east end of the middle band (runs/zone_memory.rst), the zone word on
+the memory's middle bits, 20% slew and capacitance margins in every
+electrical repair with repeaters on wires over 1500 um, and the frame bus's
+stage-2 flops named at synthesis. Global route ended with no overflow and
+-0.555 ns after repair; the detailed route had no violation and one antenna
+net left, and on extracted parasitics it met setup before the ECO:
+
+.. code-block:: text
+
+   slow  setup WNS    0.009 ns  TNS      0.000 ns
+   fast  setup WNS    2.366 ns  TNS      0.000 ns
+
+5.1 ECO route
+-------------
+
+The ECO's repair then found 17 slew, 15 fanout and 2 capacitance violations
+(with the 20% margins) and 3 setup endpoints, and put in 25 buffers and 26
+hold buffers. The incremental global route of the 2,518 nets on and beside
+the changed cells then ran for over 35 minutes in maze routing on one
+thread, as it had in run M before GRT-0232, and was stopped. The ECO now
+removes every signal wire and routes from a full global route, since the
+router routed every signal net again in runs L and N anyway (DRT-1010).
+The first such run inserted its antenna diodes only after the detailed
+route: 124 nets were over, the diodes moved enough cells that the reroute
+took 25 minutes, and 126 nets were still over afterwards. That run was
+stopped, and the ECO now repairs antennas on the new global routes before
+the detailed route, as the global-route stage does. That left 17 nets over
+after the detailed route, and the antenna round that followed again took
+over 35 minutes to converge, so it was stopped too: the ECO now ends after
+its full route, with whatever antenna nets remain. Each change was run on a
+copy of the detailed-route database (8_detail_route.odb) with the committed
+ECO script at 8 threads, and the result was taken into the flow folder with
+its stage stamp, so make reran nothing.
+
+5.2 Sign-off
+------------
+
+The routed database went through the whole sign-off run and the own checks
+(the targets of make signoff, run side by side by hand to fit the session).
+The first sign-off run stopped power and ir on the SPEF, because synthesis
+had named the output registers of pix_out_data0 and pix_out_data1 after
+their ports:
+
+.. code-block:: text
+
+   error run: the parasitics do not fit the layout (pin pix_out_data1[28]:8 not found)
+
+The final stage now gives such flops a _q suffix and lists the renames for
+the routed scan shift; the stage and the GDS were made again, and every
+check was run again on them. The figures of run O are listed below against
+run N.
+
+========================== ================== ==================
+Figure                     Run N              Run O
+========================== ================== ==================
+Setup, slow corner         -0.739 ns (87)     -0.316 ns (34)
+Setup, typical / fast      +1.325 / +2.271 ns +1.755 / +2.449 ns
+Hold, fast corner          +0.036 ns          +0.033 ns
+Slew pins over, slow       31, worst 3.16 ns  6, worst 0.978 ns
+Capacitance pins over      6, worst 492 fF    1, 303.7 fF
+Clock-pin slew, typical    492.3 ps           117.8 ps
+pclk register skew, slow   0.608 ns           0.484 ns
+Port registers from mean   0.384 ns           0.213 ns
+Antenna nets over          0                  17
+IR drop VDD / VSS          0.064% / 0.069%    0.066% / 0.067%
+Power                      31.28 mW           30.09 mW
+DRC markers, main rules    0                  0
+Lane 1 G1 / K1, stage      -0.490 / -0.066 ns +0.155 / +0.366 ns
+table
+Lane 0 G1 / K1, stage      +0.341 / +0.334 ns -0.058 / +0.047 ns
+table
+========================== ================== ==================
+
+Every own check passed but the clock report, which fails on the skew
+budget:
+
+.. code-block:: text
+
+   FAIL func slow pclk: register skew 0.484 ns over the budget of 0.300 ns
+
+The worst setup paths are the degamma table write from degamma_index, whose
+fanout the ECO's repair split with sg13g2_buf_1 buffers that drive 195 fF
+at 1.0 ns slew (-0.316 ns), lane 0's G1 red multiply (-0.277 ns) and lane
+0's K1 blue (-0.126 ns). The slew misses are the write data of lane 1's red
+and green regamma SRAMs, which one queue drives to all seven macros. The
+antenna nets are those that the ECO's full reroute left (section 5.1).
+Sizing up the fanout buffers, a buffer tree for the SRAM write data and an
+antenna pass that does not move cells are the next ECO round; none of them
+was run.

@@ -2,9 +2,9 @@
 ..  zone_memory.rst  Zone memory placement on the frozen outline
 .. ================================================================
 
-=============================================
+==================================================
 Run record: zone memory placement, trial T0, run O
-=============================================
+==================================================
 
 1 Cause
 =======

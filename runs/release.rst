@@ -1,0 +1,66 @@
+.. ================================================================
+..  release.rst  Release 1.0 of nefta_pcu: views and release checks
+.. ================================================================
+
+=================================
+Run record: release 1.0 (run O)
+=================================
+
+1 Database and views
+====================
+
+Release 1.0 is the routed database of run O, built by the flow of commit
+e4f4bb2 (runs/routing.rst, section 5). Its GDS has the sha256 prefix
+a27df5d19424afc2. ``make check-views`` wrote the views into build/views and
+read each back; the manifest names that commit with "-dirty", because
+signoff/pending and the documents were still being edited, while no flow
+file differed from the commit. The read-back printed:
+
+.. code-block:: text
+
+   block: macro nefta_pcu, CLASS BLOCK, 1954.88 x 1312.76 um
+   block: 557 signal pins at the outline, shapes by layer: Metal2 201 Metal4 200 Metal3 156
+   block: nefta_pcu_slow.lib, 559 pins, 559 as in nefta_pcu.lef
+   slow func: nefta_pcu_func.sdc read, setup WNS -0.058 ns, hold WNS 0.154 ns
+   fast func: nefta_pcu_func.sdc read, setup WNS 2.416 ns, hold WNS 0.039 ns
+   read_views slow func: pass
+
+``make check-views-fault`` failed on the damaged LEF, SPEF, SDC and power
+netlist, as it must. The slack figures of the read-back use the kit's
+nominal extraction without the sign-off command's 12% capacitance margin at
+the slow corner, so they are better than the sign-off figures.
+
+2 Release run
+=============
+
+``signoff run signoff/nefta_pcu.toml --release`` on the release database
+gave:
+
+.. code-block:: text
+
+   SIGNOFF FAIL nefta_pcu (not signed off): 25 passed; failed: antenna, slack, clocks, electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+The items that it leaves open are listed below.
+
+=========== ================================================================
+Check       Item
+=========== ================================================================
+antenna     17 nets over, worst ratio 445.49 on Metal4 at the zone
+            memory's A_BM[21]
+slack       setup at the slow corner, -0.316 ns, 34 of 9,032 endpoints
+electrical  slew of six SRAM A_DIN pins at the slow corner (worst 0.978 ns)
+            and four at typical (worst 0.575 ns), in both modes; one
+            capacitance pin at 303.7 fF
+clocks      the pending row of run N's clock-pin slew, under which nothing
+            failed (since removed)
+record      runs/signoff.csv still held run N's figures (since recorded from
+            run O)
+=========== ================================================================
+
+The release run read signoff/pending as it stood at its start, with run
+N's rows; those rows have since been replaced by run O's.
+
+3 Extra DRC rules
+=================
+
+The run of the extra rules on the release GDS had not finished when this record was written; its result is added below when it ends.

@@ -12,74 +12,86 @@ and sets each zone's knee in vertical blanking, and an AHB-Lite slave on a
 queue. The block is hardened flat on IHP SG13G2 with seven SRAM macros, full
 scan in eight chains and clock gating.
 
-![Routed nefta_pcu: Metal3 red, Metal4 green, TopMetal1 straps white, SRAM macros outlined](runs/routed.png)
+This is release 1.0 of the block, from run O (flow and RTL of commit e4f4bb2).
+It is **not signed off**: five misses stay open, listed under Status.
 
-*The routed block of run N (RTL of commit 6226ce8, flow of commit 3dee491),
-1918.56 x 1285.20 um: lane 0's regamma SRAMs along the north edge, lane 1's
-along the south edge, the zone memory in the middle band, the frame-bus
-channel west of the SRAM rows, and the vertical TopMetal1 supply straps.*
+![nefta_pcu of run O by unit: macros grey, flops of lane 0 blue, lane 1 green, zone unit orange, degamma points purple, frame bus red, fabric interface teal, other cells light grey; no wires or supply straps drawn](runs/layout_O.png)
+
+*Run O, die 1954.88 x 1312.76 um: lane 0's regamma SRAMs along the north
+edge and lane 1's along the south edge, the frame-bus channel with its two
+stages at the ends west of them, the zone memory upright at the east end of
+the middle band with the zone unit west of it, and the AHB interface in the
+north-west corner.*
 
 The targets of the specification are listed against the measured results
 below. Unless a row says otherwise, the figures come from `make signoff` on
-run N: the whole sign-off run and the project's own checks on one database.
+run O (commit e4f4bb2): the whole sign-off run and the project's own
+checks on one database.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Function | bit-exact against the model | 12 of 12 bench runs bit-exact on the RTL; gate simulation passes on the synthesized and the routed netlist | sign-off bench, gatesim |
+| Function | bit-exact against the model | 16 of 16 bench items pass on the RTL; gate simulation passes on the synthesized and the routed netlist (24 items) | sign-off bench, gatesim |
 | Throughput | 2 pixels a cycle | 2.0 (`bench_pixels_per_cycle`) | sign-off bench |
 | Latency | at most 19 cycles, the same for every pixel | 10 for every beat | sign-off bench |
 | Frame bus | exactly two pclk stages | two stages (protocol run) | sign-off bench |
 | Mutants | 85% of 30, 70% of 20 in control | 90%, 95% in control | sign-off mutants |
 | Coverage | 90% of lines and branches | 100% of lines, 99.0% of branches | sign-off coverage |
-| pclk setup, slow corner | met at 7.27 ns | **-0.739 ns WNS**, 87 endpoints, TNS -11.5 ns | sign-off slack |
-| Setup, typical and fast | met | +1.325 ns, +2.271 ns | sign-off slack |
-| Hold, every corner | met | +0.036 ns fast, +0.104 ns typical, +0.197 ns slow | sign-off slack |
-| Scan shift mode | met at 20 MHz | setup +4.185 ns, hold +0.036 ns | sign-off slack |
-| Stage slack, R, G and K stages | at most 2.5 ns, routed | -0.490 to +0.966 ns, none over 2.5 ns | make stage-table-routed |
-| Clock tree | port registers within 300 ps of the mean | **0.384 ns** (zone read registers, slow corner); pclk skew 0.608 ns, insertion 1.86 ns | make clock-report |
-| Clock-pin slew | 150 ps at typical | **492.3 ps**, 7 of 4,316 pins | sign-off clocks |
-| Electrical | Liberty and SDC limits | **31 slew and 6 capacitance pins over** at the slow corner | sign-off electrical |
-| Cells | about 34,000 (estimate) | 55,331 logic cells, 71,109 placed cells | sign-off size, placement |
+| pclk setup, slow corner | met at 7.27 ns | **-0.316 ns WNS**, 34 of 9,032 endpoints, TNS -4.1 ns | sign-off slack |
+| Setup, typical and fast | met | +1.755 ns, +2.449 ns | sign-off slack |
+| Hold, every corner | met | +0.033 ns fast, +0.110 ns typical, +0.190 ns slow | sign-off slack |
+| Scan shift mode | met at 20 MHz | setup +4.694 ns, hold +0.033 ns | sign-off slack |
+| Stage slack, R, G and K stages | at most 2.5 ns, routed | -0.058 to +0.743 ns, none over 2.5 ns; lane 1 meets timing in every stage, lane 0's G1 misses by 0.058 ns | make stage-table-routed |
+| Cloned registers | fanout and slack before and after | 19 clones against 6 merged registers; the merged variant's global-route repair stopped (GRT-0228), so its figures are at the tree stage | runs/stage_table_clones.txt |
+| Clock skew | 300 ps between pclk registers at the slow corner | **0.484 ns**; insertion 1.604 ns mean, 1.913 ns latest (2.0 ns budget) | make clock-report |
+| Port registers | within 300 ps of the mean arrival | 0.213 ns (pclk), 0.065 ns (hclk) | make clock-report |
+| Clock-pin slew | 150 ps at typical | 117.8 ps | sign-off clocks |
+| Electrical | Liberty and SDC limits | **6 slew pins over** (SRAM A_DIN, worst 0.978 ns against 0.595 ns) and **1 capacitance pin** (303.7 fF against 300 fF) at the slow corner | sign-off electrical |
+| Cells | about 34,000 (estimate) | 55,662 logic cells, 70,910 placed cells (specification, section 11.1) | sign-off size, placement |
 | Macros | seven SRAMs, 390,000 um2 at least | seven, 390,111 um2 | sign-off goals |
-| Utilization | 53% | 55.2% of a 1898.40 x 1262.52 um core | sign-off placement |
-| Outline | 1.5:1, wider than tall, at 53% | frozen at die 1954.88 x 1312.76 um (core 1934.88 x 1292.76 um) | make outline |
+| Utilization | 53% | 52.6% of the 1934.88 x 1292.76 um core | sign-off placement |
+| Outline | 1.5:1 at 53%, die area 2,540,000 to 2,567,000 um2 | die 1954.88 x 1312.76 um, 2,566,288 um2 (the frozen outline) | sign-off goals, make outline |
 | Routing | signals on Metal1 to Metal5, no TopMetal2 | 0 router violations, wires up to Metal5, no TopMetal2 shape | sign-off routing, make check-topmetal2 |
 | DRC, LVS | clean | 0 markers (main rules), LVS clean | sign-off drc, lvs |
-| Antennas | clean | none over | sign-off antenna |
-| Static IR drop | 3% per rail | VDD 0.064%, VSS 0.069%, fed at a 100 um chip TopMetal2 grid | sign-off ir |
-| Power | - | 31.28 mW in the sustained workload | sign-off power |
+| Antennas | clean | **17 nets over**, worst ratio 445 (limit 200) | sign-off antenna |
+| Static IR drop | 3% per rail | VDD 0.066%, VSS 0.067%, fed at a 100 um chip TopMetal2 grid | sign-off ir |
+| Power | - | 30.09 mW in the sustained workload (estimate, section 8.3 of doc/integration.rst) | sign-off power |
 | Scan | eight chains, chain 7 hclk, 20 MHz shift | eight chains of 551 to 552 (pclk) and 457 (hclk) flops, each shifts its pattern back | make scan-shift-routed |
 | Reset | no control output unknown after reset | none unknown (four-state Icarus run) | make fourstate |
-| Sign-off | SIGNOFF PASS | **not signed off**: 24 checks pass; antenna and ir pass every item but failed on pending rows left from run L, since removed; slack, clocks and electrical miss (pending) | make signoff, run N |
+| Sign-off | SIGNOFF PASS | **not signed off**: SIGNOFF OPEN: 26 checks pass, and slack, electrical and antenna miss under their pending rows; the own clock report misses the skew budget; the release run ends FAIL on the same items (runs/release.rst) | make signoff, run O |
 
 ## Status
 
-The RTL is frozen at commit 6226ce8. Later RTL changes need a reason from a
-report, a review or a failing test. The figures above come from run N,
-whose flow is that of commit 3dee491; runs/routing.rst records it with the
-earlier routed runs K, L and M.
+Release 1.0 is not signed off: setup at the slow corner, the SRAM write-data
+slew, one capacitance pin, 17 antenna nets and the pclk skew budget miss,
+each with its row in signoff/pending. Everything else in the table passes.
+The RTL was frozen at commit 6226ce8 and changed once since, at commit
+828609a, to put the zone word on the zone memory's middle bits (design
+review F1); bench, mutants and coverage passed again on it.
 
 Closed:
 
-- the specification, the interface specification and the design review table (doc/);
+- the specification, the interface specification, the design review table (with the review of the upright zone memory, F1 to F8), the integration notes and the release notes (doc/);
 - the bit-exact reference model with its sweeps, the photograph fixtures and the generated cases;
-- the full RTL at full size, DEGAMMA_POINTS 17, frozen;
+- the full RTL at full size, DEGAMMA_POINTS 17; the estimate of about 34,000 cells undercounted the lanes' multipliers, and the design holds 55,662 logic cells with nothing padded or cut (specification, section 11.1);
 - the self-checking testbench, including the sustained BMP workload, resets alone and together at their minimum lengths and in each cycle of a transfer, and a test for every review finding;
 - constraints for the functional and scan shift modes;
-- the flow from synthesis to GDS: floorplan, scan, placement, clock trees, global and detailed routing, antenna repair, a routed ECO stage on extracted parasitics, fill and GDS, with `make signoff` running the whole sign-off and the project's own checks;
+- the floorplan on the frozen outline, with the zone memory upright at the east end of the middle band (runs/zone_memory.rst), and the grid as built: Metal1 rails, TopMetal1 straps, Metal5 straps over the regamma SRAMs only (specification, section 11.3);
+- the flow from synthesis to GDS, with the routed ECO stage, and the hand-off views with their read-back check;
+- the routed stage table: no R, G or K stage over 2.5 ns, lane 1 met in every stage (design review R9), with each clone's fanout and slack against the merged variant;
 - CI: the sign-off command on lock, design, bench, mutants and coverage, the flow through global placement with its checks, `signoff run --early`, and the floorplan and scan check.
 
 Open, each with its row in signoff/pending:
 
-- setup at the slow corner (-0.739 ns), slew and capacitance violations, the clock-pin slew and the port registers of the zone unit: most of them sit on nets and clock leaves that the router took round the zone memory, which blocks Metal1 to Metal4 across 784 um of the middle band, and on lane 1's G1 blue multiply;
-- the grid's Metal5 straps over the standard-cell area: pdngen stopped with PDN-0179 with Metal5 straps parallel to the Metal1 rails, so the rails meet the TopMetal1 straps directly and Metal5 straps run only over the SRAMs;
-- the cell count, 55,331 logic cells against the estimate of about 34,000 (runs/synthesis_size.rst);
-- the floorplan at the frozen outline, which is 1.9% wider and 2.1% taller than run N's.
+- setup at the slow corner, -0.316 ns on 34 endpoints: the degamma table write from degamma_index, whose fanout the routed ECO split with sg13g2_buf_1 buffers (1.0 ns slew), then lane 0's G1 red (-0.277 ns) and K1 blue (-0.126 ns); the next step is an ECO round that sizes those buffers up;
+- six A_DIN pins of lane 1's red and green regamma SRAMs over their slew limit (0.978 ns against 0.595 ns at the slow corner): one queue drives the write data to seven macros, and the net needs a buffer tree;
+- one capacitance pin at 303.7 fF (limit 300 fF);
+- 17 antenna nets after the routed ECO's full reroute, which runs no antenna round because each round took 25 to 35 minutes and left as many nets over (runs/routing.rst);
+- pclk register skew 0.484 ns against the 300 ps budget; three attempts are recorded in runs/clock_tree.rst.
 
-The design is not signed off. The sign-off configuration leaves out the
-kit's extra DRC rules, as a release run does over 10,000 cells; run K ran
-them, and they found nothing. Flat timing across a hierarchy does not apply,
-because the block is a single level.
+The sign-off configuration leaves out the kit's extra DRC rules, as a
+release over 10,000 cells does; `make drc-extra` runs them once on the
+release GDS (runs/release.rst). Flat timing across a hierarchy does not
+apply, because the block is a single level.
 
 ## Using the repository
 
@@ -99,15 +111,19 @@ to 9_final, each rerun only when its inputs change) and runs the whole
 the IR feed points against the floorplan, the routed scan shift, the
 four-state run, the routed stage table, the clock report (skew, insertion
 delay, port registers and clock-pin slew for each clock, mode and corner),
-the outline and utilization, and the TopMetal2 check. It takes about two and a half
+the outline and utilization, and the TopMetal2 check. It takes about three
 hours at 8 threads. A failing own check must stand in signoff/pending under
 its target's name.
 
-Other targets: `make gds` and `make views` build the hand-off views (GDS,
-LEF, Liberty at both corners, netlist, SPEF, SDC) in build/views, `make place`
-and `make clock` stop earlier in the flow, `make picture-routed` draws the
-routed block, and each `*-fault` target shows its check failing on a damaged
-input.
+`make views` builds the hand-off views from the final database into
+build/views (GDS, abstract LEF, netlist and power netlist, Liberty and SPEF
+at the slow and the fast corner, the SDC of each mode, and a manifest), and
+`make check-views` reads each back in the tool that will use it.
+`make drc-extra` runs the kit's extra DRC rules on the GDS,
+`make stage-table-variant` and `make stage-table-clones` build the stage
+table without and with the register clones, `make picture-final` draws the
+block by unit, `make pin-table` writes the pin table of the integration
+notes, and each `*-fault` target shows its check failing on a damaged input.
 
 The project needs these tools on PATH: `signoff` (the project's sign-off
 command, version 1.6d), Yosys with read_slang, OpenROAD and OpenSTA,
@@ -119,7 +135,7 @@ platform files are read at run time, never copied).
 
 | Folder | Content |
 |---|---|
-| doc/ | block specification, interface specification, design review findings |
+| doc/ | block specification, interface specification, design review findings, integration notes, release notes |
 | rtl/ | SystemVerilog RTL, one module per file |
 | model/ | bit-exact Python reference model, sweeps, case generator |
 | tb/ | self-checking testbench |
@@ -128,5 +144,6 @@ platform files are read at run time, never copied).
 | constraints/ | SDC for the functional and scan shift modes |
 | flow/ | Tcl flow library and the block's setup, floorplan, clock and ECO files |
 | scripts/ | the project's own checks |
+| variant/ | the RTL patch that merges the register clones, for the stage table |
 | signoff/ | sign-off configuration, locked limits, open items |
 | runs/ | run table, run records, layout pictures and report excerpts |
