@@ -65,6 +65,8 @@ pclk skew            0.484 ns against the 300 ps budget (own clock report)
 4 Not run
 =========
 
+* The kit's extra DRC rules on the release GDS: make drc-extra was started
+  but had not finished (runs/release.rst).
 * A further ECO round for the open items above.
 * A routed run of the clone variant: its global-route repair stopped with
   GRT-0228, so its stage table is taken at the tree stage.

@@ -63,4 +63,9 @@ N's rows; those rows have since been replaced by run O's.
 3 Extra DRC rules
 =================
 
-The run of the extra rules on the release GDS had not finished when this record was written; its result is added below when it ends.
+``make drc-extra`` (signoff/nefta_pcu_drc_extra.toml, the same deck with
+the extra rules on) was started on the release GDS at the same time as the
+sign-off run. Its parts run on one core each; three of them had not
+finished after 50 minutes, when this record was written, so no marker count
+of the extra rules exists for release 1.0. Run K's GDS is the last one on
+which they ran (no extra-rule marker).

@@ -89,8 +89,8 @@ Open, each with its row in signoff/pending:
 - pclk register skew 0.484 ns against the 300 ps budget; three attempts are recorded in runs/clock_tree.rst.
 
 The sign-off configuration leaves out the kit's extra DRC rules, as a
-release over 10,000 cells does; `make drc-extra` runs them once on the
-release GDS (runs/release.rst). Flat timing across a hierarchy does not
+release over 10,000 cells does; `make drc-extra` runs them on the release
+GDS; that run had not finished at this release (runs/release.rst). Flat timing across a hierarchy does not
 apply, because the block is a single level.
 
 ## Using the repository
