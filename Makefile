@@ -65,11 +65,11 @@ detail-route: global-route
 	  $(OPENROAD) flow/lib/detail_route.tcl
 
 route-eco: detail-route
-	@$(STAGE) 8_1_eco "$(FLOW_BUILD)/8_detail_route.hash flow/lib/route_eco.tcl $(ROUTE)" \
+	@$(STAGE) 8_1_eco "$(FLOW_BUILD)/8_detail_route.hash flow/lib/route_eco.tcl flow/lib/parasitics.tcl flow/lib/eco_sizing.tcl $(ROUTE)" \
 	  $(OPENROAD) flow/lib/route_eco.tcl
 
 final: route-eco
-	@$(STAGE) 9_final "$(FLOW_BUILD)/8_1_eco.hash flow/lib/final.tcl $(ROUTE)" \
+	@$(STAGE) 9_final "$(FLOW_BUILD)/8_1_eco.hash flow/lib/final.tcl flow/lib/parasitics.tcl $(ROUTE)" \
 	  $(OPENROAD) flow/lib/final.tcl
 
 FINAL := $(FLOW_BUILD)/9_final
@@ -288,10 +288,10 @@ scan-shift-routed: final
 	  -out build/scan/routed
 
 stage-table-routed: final
-	STAGE_DB=$(FINAL).odb STAGE_SPEF=$(FINAL).spef STAGE_TABLE=$(FLOW_BUILD)/reports/stage_table_routed.txt \
+	STAGE_DB=$(FINAL).odb STAGE_SPEF=$(FINAL).slow.spef STAGE_TABLE=$(FLOW_BUILD)/reports/stage_table_routed.txt \
 	  $(OPENROAD) scripts/stage_table.tcl
 
-CLOCK_FLAGS := CLOCK_DB=$(FINAL).odb CLOCK_SPEF_SLOW=$(FINAL).spef CLOCK_SPEF_FAST=$(FINAL).spef
+CLOCK_FLAGS := CLOCK_DB=$(FINAL).odb CLOCK_SPEF_SLOW=$(FINAL).slow.spef CLOCK_SPEF_FAST=$(FINAL).fast.spef
 
 clock-report: final
 	$(CLOCK_FLAGS) CLOCK_REPORT=$(FLOW_BUILD)/reports/clock_report.txt $(OPENROAD) scripts/clock_report.tcl
@@ -386,7 +386,7 @@ stage-table-variant: variant-rtl
 	$(MAKE) --no-print-directory FLOW_BUILD=$(VARIANT_BUILD) RTL_FILES="$(VARIANT_FILES)" $(VARIANT_STAGE)
 	mkdir -p $(VARIANT_BUILD)/reports
 	FLOW_BUILD=$(VARIANT_BUILD) STAGE_DB=$(VARIANT_DB).odb STAGE_FLOW=$(variant_db.$(VARIANT_STAGE)) \
-	  $(if $(filter final,$(VARIANT_STAGE)),STAGE_SPEF=$(VARIANT_DB).spef) \
+	  $(if $(filter final,$(VARIANT_STAGE)),STAGE_SPEF=$(VARIANT_DB).slow.spef) \
 	  $(if $(filter clock,$(VARIANT_STAGE)),STAGE_TREE=1) \
 	  STAGE_TABLE=$(VARIANT_BUILD)/reports/stage_table_routed.txt $(OPENROAD) scripts/stage_table.tcl
 

@@ -4,6 +4,7 @@
 
 source flow/lib/common.tcl
 source flow/nefta_pcu/route.tcl
+source flow/lib/parasitics.tcl
 
 set ::clock_tree_built 1
 load_stage 8_1_eco
@@ -49,10 +50,9 @@ write_verilog -include_pwr_gnd -remove_cells $filler_cells $build_dir/9_final_po
 #  Extraction
 # ----------------------------------------------------------------
 
-# The kit gives one set of extraction rules, so both corners share it
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $build_dir/9_final.spef
-read_spef $build_dir/9_final.spef
+# The nominal extraction goes to 9_final.spef, and each corner's copy with
+# its capacitance scale to 9_final.CORNER.spef (flow/lib/parasitics.tcl)
+read_corner_parasitics 9_final
 
 # ----------------------------------------------------------------
 #  Reports

@@ -4,42 +4,135 @@
 
 source flow/lib/common.tcl
 source flow/nefta_pcu/route.tcl
+source flow/lib/parasitics.tcl
+source flow/lib/eco_sizing.tcl
 
 set ::clock_tree_built 1
 load_stage 8_detail_route
 set_routing_layers -signal $route_min-$signal_max -clock $clock_min-$signal_max
 set block [ord::get_db_block]
+corner_wire_rc
 
 # ----------------------------------------------------------------
-#  Extracted parasitics
+#  Placement bookkeeping
+# ----------------------------------------------------------------
+
+# Name, location and master of every cell
+proc placement_snapshot {} {
+  set placed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $placed
+}
+
+# Cells that are new, moved or resized since the snapshot
+proc changed_cells {placed} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] &&
+        [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    dict set changed $name $inst
+  }
+  return $changed
+}
+
+# Every placed standard cell that is not in the given set is locked, so
+# that legalization moves only new and resized cells. Diodes and repair
+# buffers placed among locked cells once moved their neighbours up to
+# 100 rows and set off a reroute of 25 to 35 minutes (run O).
+proc lock_cells_except {free} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict exists $free [$inst getName]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  return $locked
+}
+
+proc unlock_cells {locked} {
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Signal nets on the given cells lose their detailed wires
+proc destroy_wires_on {cells} {
+  set nets {}
+  foreach inst [dict values $cells] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  return [dict size $nets]
+}
+
+proc destroy_all_signal_wires {} {
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
+proc route_details {} {
+  global seed route_end_round report_dir
+  detailed_route -or_seed $seed -droute_end_iter $route_end_round -verbose 1 \
+    -output_drc $report_dir/8_1_eco.drc.rpt
+}
+
+# Should the router refuse a wire that it reads back (DRT-1010 on a
+# non-orthogonal wire, runs L and N), every signal net is routed again
+# from a full global route
+proc route_details_or_all {} {
+  global antenna_diode antenna_rounds antenna_margin filler_cells
+  if {[catch route_details message]} {
+    puts "ECO route stopped ($message); all signal wires are routed again"
+    remove_fillers
+    destroy_all_signal_wires
+    global_route
+    set locked [lock_cells_except {}]
+    repair_antennas $antenna_diode -iterations $antenna_rounds -ratio_margin $antenna_margin
+    unlock_cells $locked
+    filler_placement $filler_cells
+    global_connect
+    route_details
+  }
+}
+
+# ----------------------------------------------------------------
+#  Round 1: repair on the stage's routes, then a full reroute
 # ----------------------------------------------------------------
 
 # Detailed routes run longer than the global estimate where nets pass round
-# the SRAMs, so the last repair works on extracted parasitics
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $build_dir/8_1_eco.before.spef
-read_spef $build_dir/8_1_eco.before.spef
+# the SRAMs, so the repair works on extracted parasitics
+read_corner_parasitics 8_1_eco.before
 report_stage 8_1_eco_before
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/8_1_eco.before_electrical.txt
 
-# ----------------------------------------------------------------
-#  Repair
-# ----------------------------------------------------------------
-
-set placed {}
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-
+set placed [placement_snapshot]
 remove_fillers
 global_route -start_incremental
 repair_design {*}$design_repair
 
 # Nets that the router took round an SRAM keep slow edges after repair,
 # because the repair buffers them by their Steiner length. Each net whose
-# slew at the slow corner exceeds 1.6 ns (the Liberty limit is 2.5 ns, and
-# sign-off extracts 12% more capacitance there) gets an sg13g2_buf_8 beside
-# its driver, which then drives only the short wire to it.
+# slew at the slow corner exceeds 1.6 ns (the Liberty limit is 2.5 ns)
+# gets an sg13g2_buf_8 beside its driver, which then drives only the short
+# wire to it.
 set_max_transition 1.6 [current_design]
 report_check_types -max_slew -violators > $report_dir/8_1_eco.slew.txt
 set slow_nets {}
@@ -89,104 +182,100 @@ repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer
   -repair_tns 100 -match_cell_footprint
 repair_timing -hold -hold_margin 0.05 -setup_margin $setup_margin \
   -max_buffer_percent $max_buffer_share -match_cell_footprint
+set locked [lock_cells_except [changed_cells $placed]]
 detailed_placement
+unlock_cells $locked
+puts "ECO round 1 cells changed: [dict size [changed_cells $placed]]"
 
-# Every net on a new, moved or resized cell, or on a cell beside one, loses
-# its detailed wires and is routed again. Reused wires into the SRAM pins
-# hold off-grid steps that the router cannot read back (DRT-1010), so the
-# nets on macro pins are routed again as well.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed $name] &&
-      [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-  dict set changed $name $inst
-}
-set reach [expr {3 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
-set rows {}
-foreach inst [dict values $changed] {
-  set box [$inst getBBox]
-  dict lappend rows [expr {[$box yMin] / $reach}] [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
-}
-set touched {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  set near [expr {[[$inst getMaster] isBlock] || [dict exists $changed [$inst getName]]}]
-  set row [expr {[$box yMin] / $reach}]
-  foreach key [list [expr {$row - 1}] $row [expr {$row + 1}]] {
-    if {$near || ![dict exists $rows $key]} continue
-    foreach span [dict get $rows $key] {
-      if {[$box xMax] >= [lindex $span 0] && [$box xMin] <= [lindex $span 1]} {
-        set near 1
-        break
-      }
-    }
-  }
-  if {!$near} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "ECO nets to route again: [dict size $touched]"
-
-# The incremental route of these nets ran for over half an hour in maze
-# routing on one thread in runs M and O (GRT-0232 in run M). The router
-# cannot reuse the old wires into the SRAM pins either (DRT-1010), so every
-# signal net loses its wires and is routed again from a full global route.
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {![$net isSpecial] && $wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+# The incremental route of the changed nets ran for over half an hour in
+# maze routing on one thread in runs M and O (GRT-0232 in run M), and the
+# router could not reuse the old wires into the SRAM pins (DRT-1010, runs
+# L and N), so every signal net loses its wires and is routed again from a
+# full global route.
+destroy_all_signal_wires
 global_route -congestion_report_file $report_dir/8_1_eco.congestion.rpt
 
 # Antenna diodes go in on the new global routes, as in the global-route
-# stage. Inserted only after the detailed route, 124 of them moved enough
-# cells that the reroute took 25 minutes and left 126 nets over.
+# stage, with every other cell held in place
+set locked [lock_cells_except {}]
 repair_antennas $antenna_diode -iterations $antenna_rounds -ratio_margin $antenna_margin
+unlock_cells $locked
 check_placement -verbose
-
-# ----------------------------------------------------------------
-#  Fill, routes and antennas
-# ----------------------------------------------------------------
 
 filler_placement $filler_cells
 check_placement -verbose
 global_connect
+route_details_or_all
 
-proc route_details {} {
-  global seed route_end_round report_dir
-  detailed_route -or_seed $seed -droute_end_iter $route_end_round -verbose 1 \
-    -output_drc $report_dir/8_1_eco.drc.rpt
-}
+# ----------------------------------------------------------------
+#  Rounds 2 and 3: repair on the new routes, routed incrementally
+# ----------------------------------------------------------------
 
-# Should the router still refuse a reused wire, every signal net is routed
-# again from its global route
-if {[catch route_details message]} {
-  puts "ECO route stopped ($message); all signal wires are routed again"
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {![$net isSpecial] && $wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+# The full reroute changes every wire, so the routed block is extracted
+# again and repaired where it still misses; only new and resized cells
+# move, and only their nets are routed again. Sizing by replace_cell keeps
+# the extracted parasitics (flow/lib/eco_sizing.tcl) and is judged on
+# them. In round 2 the resizer's own setup and hold repair goes first, with
+# estimated wires on the nets it changes (its repairs after a replace_cell
+# stopped with RSZ-0074 on the resized cell's global route), and round 3
+# sizes again on the extraction of round 2's routes.
+proc routed_round {round use_resizer} {
+  global report_dir setup_margin max_buffer_share filler_cells
+  read_corner_parasitics 8_1_eco.round$round
+  report_stage 8_1_eco_round${round}_routed
+  report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > $report_dir/8_1_eco.round${round}_electrical.txt
+
+  set placed [placement_snapshot]
+  remove_fillers
+  global_route -start_incremental
+  if {$use_resizer && [sta::worst_slack -max -scene slow] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_share \
+      -repair_tns 100 -match_cell_footprint
   }
-  route_details
+  if {[sta::worst_slack -min -scene fast] < 0} {
+    repair_timing -hold -hold_margin 0.05 -setup_margin $setup_margin \
+      -max_buffer_percent $max_buffer_share -match_cell_footprint
+  }
+  report_stage 8_1_eco_round${round}_resizer
+  upsize_electrical 4 $report_dir/8_1_eco.round${round}_sizing.txt
+  size_setup slow $setup_margin 4 $report_dir/8_1_eco.round${round}_paths.txt
+  size_clock_leaves slow $setup_margin $report_dir/8_1_eco.round${round}_clock.txt
+  size_setup slow $setup_margin 2 $report_dir/8_1_eco.round${round}_paths.txt
+  report_stage 8_1_eco_round${round}_repaired
+
+  set locked [lock_cells_except [changed_cells $placed]]
+  detailed_placement
+  unlock_cells $locked
+  set changed [changed_cells $placed]
+  puts "ECO round $round cells changed: [dict size $changed]"
+  puts "ECO round $round nets to route again: [destroy_wires_on $changed]"
+  global_route -end_incremental -congestion_report_file $report_dir/8_1_eco.congestion_round$round.rpt
+  filler_placement $filler_cells
+  global_connect
+  route_details_or_all
 }
 
-# No antenna round follows the full route here. After the ECO's reroute,
-# each round's diodes moved enough cells that the router took 25 to 35
-# minutes to converge again and left as many nets over as before (124 and
-# then 126 in run O).
+routed_round 2 1
+routed_round 3 0
+
+# ----------------------------------------------------------------
+#  Antennas
+# ----------------------------------------------------------------
+
+# Diodes are added where the routed wires still break the ratio, with
+# every other cell held in place, and only those nets are routed again
+set round 0
+while {[check_antennas] > 0 && $round < $antenna_reroutes} {
+  remove_fillers
+  set locked [lock_cells_except {}]
+  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
+  unlock_cells $locked
+  filler_placement $filler_cells
+  global_connect
+  route_details_or_all
+  incr round
+}
 check_antennas -report_file $report_dir/8_1_eco.antennas.txt
 
 save_stage 8_1_eco

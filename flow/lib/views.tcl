@@ -82,13 +82,25 @@ read_db $::env(VIEW_DB)
 # ----------------------------------------------------------------
 
 # The kit's OpenRCX rules from its reference extractor are one nominal set
-# (IHP_rcx_patterns.rules), so the slow and the fast SPEF are both nominal
-# extractions with that file. Its min and max sets made with open-source
+# (IHP_rcx_patterns.rules). Its min and max sets made with open-source
 # tools give two and a half to three times its wire capacitance on this
-# block and are not used.
+# block and are not used. Each corner's SPEF is the nominal extraction
+# with the technology LEF's cut resistances and that corner's capacitance
+# scale, as at the sign-off (slow 1.12, fast 0.88, in its C_UNIT line).
 if {$view_kind eq "spef"} {
+  source flow/lib/parasitics.tcl
+  if {![dict exists $corner_cap_scale $::env(VIEW_CORNER)]} {
+    error "VIEW_CORNER must be one of [dict keys $corner_cap_scale]"
+  }
+  cut_resistances_from_lef $tech_lef
   extract_parasitics -ext_model_file $::env(VIEW_RULES)
-  write_spef $view_out
+  write_spef $view_out.nominal
+  set scale [dict get $corner_cap_scale $::env(VIEW_CORNER)]
+  exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $view_out.nominal > $view_out
+  file delete $view_out.nominal
+  if {[catch {exec grep -c "^\\*C_UNIT $scale PF\$" $view_out}]} {
+    error "$view_out has no C_UNIT line of $scale PF"
+  }
   puts "wrote $view_out"
   exit
 }
