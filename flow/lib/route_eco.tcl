@@ -208,18 +208,22 @@ global_connect
 route_details_or_all
 
 # ----------------------------------------------------------------
-#  Rounds 2 and 3: repair on the new routes, routed incrementally
+#  Rounds 2 and 3: sizing on the new routes, routed incrementally
 # ----------------------------------------------------------------
 
 # The full reroute changes every wire, so the routed block is extracted
-# again and repaired where it still misses; only new and resized cells
-# move, and only their nets are routed again. Sizing by replace_cell keeps
-# the extracted parasitics (flow/lib/eco_sizing.tcl) and is judged on
-# them. In round 2 the resizer's own setup and hold repair goes first, with
-# estimated wires on the nets it changes (its repairs after a replace_cell
-# stopped with RSZ-0074 on the resized cell's global route), and round 3
-# sizes again on the extraction of round 2's routes.
-proc routed_round {round use_resizer} {
+# again and sized where it still misses. Sizing by replace_cell keeps the
+# extracted parasitics (flow/lib/eco_sizing.tcl) and is judged on them.
+# The resizer's own setup repair is left out here: on run O's routes it
+# took the slow corner from -0.233 ns to -0.420 ns as it read it, with
+# estimated wires on the nets it changed.
+#
+# Every standard cell is locked once, before the first incremental global
+# route, and stays locked to the end of the stage: only resized and new
+# cells move. Locking and unlocking them inside each round made the global
+# router take every net as changed, and the detailed route that followed
+# routed every net again (33,613 violations in its first iteration).
+proc routed_round {round} {
   global report_dir setup_margin max_buffer_share filler_cells
   read_corner_parasitics 8_1_eco.round$round
   report_stage 8_1_eco_round${round}_routed
@@ -229,25 +233,29 @@ proc routed_round {round use_resizer} {
   set placed [placement_snapshot]
   remove_fillers
   global_route -start_incremental
-  if {$use_resizer && [sta::worst_slack -max -scene slow] < $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_share \
-      -repair_tns 100 -match_cell_footprint
-  }
   if {[sta::worst_slack -min -scene fast] < 0} {
     repair_timing -hold -hold_margin 0.05 -setup_margin $setup_margin \
       -max_buffer_percent $max_buffer_share -match_cell_footprint
   }
-  report_stage 8_1_eco_round${round}_resizer
   upsize_electrical 4 $report_dir/8_1_eco.round${round}_sizing.txt
   size_setup slow $setup_margin 4 $report_dir/8_1_eco.round${round}_paths.txt
   size_clock_leaves slow $setup_margin $report_dir/8_1_eco.round${round}_clock.txt
   size_setup slow $setup_margin 2 $report_dir/8_1_eco.round${round}_paths.txt
-  report_stage 8_1_eco_round${round}_repaired
+  report_stage 8_1_eco_round${round}_sized
 
-  set locked [lock_cells_except [changed_cells $placed]]
-  detailed_placement
-  unlock_cells $locked
   set changed [changed_cells $placed]
+  foreach inst [dict values $changed] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+  set changed [changed_cells $placed]
+  foreach inst [dict values $changed] {
+    if {![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
   puts "ECO round $round cells changed: [dict size $changed]"
   puts "ECO round $round nets to route again: [destroy_wires_on $changed]"
   global_route -end_incremental -congestion_report_file $report_dir/8_1_eco.congestion_round$round.rpt
@@ -256,8 +264,15 @@ proc routed_round {round use_resizer} {
   route_details_or_all
 }
 
-routed_round 2 1
-routed_round 3 0
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    dict set held [$inst getName] 1
+  }
+}
+set locked [lock_cells_except {}]
+routed_round 2
+routed_round 3
 
 # ----------------------------------------------------------------
 #  Antennas
@@ -268,14 +283,21 @@ routed_round 3 0
 set round 0
 while {[check_antennas] > 0 && $round < $antenna_reroutes} {
   remove_fillers
-  set locked [lock_cells_except {}]
   repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
-  unlock_cells $locked
   filler_placement $filler_cells
   global_connect
   route_details_or_all
   incr round
 }
 check_antennas -report_file $report_dir/8_1_eco.antennas.txt
+
+# Every cell locked for the rounds above is placed again, with the cells
+# that the rounds resized or added
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock] &&
+      ![dict exists $held [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 
 save_stage 8_1_eco
