@@ -38,14 +38,18 @@ proc changed_cells {placed} {
   return $changed
 }
 
-# Every placed standard cell that is not in the given set is locked, so
-# that legalization moves only new and resized cells. Diodes and repair
-# buffers placed among locked cells once moved their neighbours up to
-# 100 rows and set off a reroute of 25 to 35 minutes (run O).
+# Every placed standard cell that is not in the given set, fill aside, is
+# locked, so that legalization moves only new and resized cells. Diodes and
+# repair buffers placed among unlocked cells once moved their neighbours up
+# to 100 rows and set off a reroute of 25 to 35 minutes (run O). With the
+# fill locked as well, legalization found no room for 24 of 57 resized
+# cells (DPL-0036).
 proc lock_cells_except {free} {
+  global filler_cells
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[[$inst getMaster] getName] in $filler_cells} continue
     if {[dict exists $free [$inst getName]]} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
