@@ -62,11 +62,15 @@ Antennas             17 nets after the routed ECO's full reroute
 pclk skew            0.484 ns against the 300 ps budget (own clock report)
 ==================== ===========================================================
 
-4 Not run
+4 Extra DRC rules
+=================
+
+The kit's extra DRC rules ran on the release GDS to the end: 862 rules,
+no marker, 2 h 10 min (runs/release.rst, section 3).
+
+5 Not run
 =========
 
-* The kit's extra DRC rules on the release GDS: make drc-extra was started
-  but had not finished (runs/release.rst).
 * A further ECO round for the open items above.
 * A routed run of the clone variant: its global-route repair stopped with
   GRT-0228, so its stage table is taken at the tree stage.

@@ -64,8 +64,16 @@ N's rows; those rows have since been replaced by run O's.
 =================
 
 ``make drc-extra`` (signoff/nefta_pcu_drc_extra.toml, the same deck with
-the extra rules on) was started on the release GDS at the same time as the
-sign-off run. Its parts run on one core each; three of them had not
-finished after 50 minutes, when this record was written, so no marker count
-of the extra rules exists for release 1.0. Run K's GDS is the last one on
-which they ran (no extra-rule marker).
+the extra rules on) first ran beside the sign-off run and was stopped
+unfinished. It was run again on the release GDS (sha256 prefix
+a27df5d19424afc2), as ``signoff run signoff/nefta_pcu_drc_extra.toml
+--only drc -j 4``, and finished after 7,823 s (2 h 10 min, two of its
+parts on one core each for most of it). It ran 862 KLayout rules and found
+no marker; the SRAMs are black boxes and density is not checked, as its
+notes say. Excerpt: runs/drc_extra_O.txt.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 7823 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+           note: density was not checked

@@ -343,3 +343,98 @@ antenna nets are those that the ECO's full reroute left (section 5.1).
 Sizing up the fanout buffers, a buffer tree for the SRAM write data and an
 antenna pass that does not move cells are the next ECO round; none of them
 was run.
+
+6 Run P: the routed ECO at the sign-off corners
+===============================================
+
+Run P is ``make signoff`` in a fresh clone of the repository, with the flow
+of commit 1fbf158 and the RTL of run O. Stages 1 to 8 (synthesis to the
+detailed route) ran in that clone from commit a098689, whose inputs to those
+stages are the same files as at commit 1fbf158, so their stage stamps held
+when the clone was brought to commit 1fbf158 and only the routed ECO and
+the stages after it ran again. Stages 1 to 8 came out identical to run O's:
+the timing reports of detailed placement, the clock tree and the global
+route, the router's violation counts and the antenna report of the
+detailed route are byte for byte the same.
+
+6.1 Cause: the flow read other parasitics than the sign-off
+-----------------------------------------------------------
+
+Run O's final stage read -0.058 ns at the slow corner where the sign-off
+read -0.316 ns, on the same database. The degamma path shows the gap:
+
+.. code-block:: text
+
+   flow     7    0.175    0.902    0.750    2.833 v fanout22770/X (sg13g2_buf_1)   0.153 slack (MET)
+   sign-off 7    0.195    1.003    0.823    2.967 v fanout22770/X (sg13g2_buf_1)  -0.316 slack (VIOLATED)
+
+Two differences account for it. The sign-off extracts with the kit's rules
+and the technology LEF's cut resistances (20 ohm a Via1 to Via4 cut) and
+writes its slow SPEF with ``*C_UNIT 1.12 PF`` and its fast SPEF with
+``*C_UNIT 0.88 PF`` (maximum and minimum RC). The flow extracted in a
+session in which the platform's RC script had set 2 ohm a cut (its
+set_layer_rc -via writes the cut layers of the database), and read one
+nominal SPEF at both corners. With the LEF's cut resistances and the
+scaled copy, a timing session on run O's final database read the same
+path at -0.316 ns (arrival 8.477 ns, required 8.161 ns, as in the sign-off
+report), and the flow's two-corner reading became -0.316 ns with a TNS of
+-4.122 ns (sign-off: -4.1 ns).
+
+The routed ECO, the final stage, the clock report, the routed stage table
+and the SPEF views now use these parasitics (flow/lib/parasitics.tcl).
+Read this way, run O's detailed route (and run P's, the same) misses by
+-0.177 ns (TNS -1.575 ns) before the ECO, where run O's ECO had read
++0.009 ns.
+
+6.2 Sizing on extracted parasitics
+----------------------------------
+
+The resizer, run on a block with a SPEF, warns that it has no estimate for
+the nets it changes and times them by wire load models:
+
+.. code-block:: text
+
+   [WARNING EST-0027] no estimated parasitics. Using wire load models.
+
+A resized or new cell's nets then count no wire. In a trial of the new
+rounds on run P's first full reroute, its setup repair took the slow corner
+from -0.233 ns to -0.420 ns as it read it (TNS -2.672 to -7.962 ns), with
+22 buffers and 15 resized cells. replace_cell keeps a net's extracted
+parasitics when its driver changes size, so the ECO now sizes cells one at
+a time by it and keeps a move only when the timer reads a gain
+(flow/lib/eco_sizing.tcl): drivers of slew and capacitance violations go up
+one size a round, each cell of a path below the 0.05 ns margin is tried one
+and two sizes up and down, and each clock leaf buffer at a failing path's
+capture or launch register is tried one size down or up. A round that
+worsens the worst or total slack, hold at the fast corner or the count of
+electrical violations is undone. On run O's final database this took the
+slow corner from -0.316 ns to -0.176 ns and the electrical violations from
+7 to 0, without a new wire.
+
+6.3 The ECO of run P
+--------------------
+
+Round 1 repairs with the resizer on the extracted detailed route and routes
+every signal net again from a full global route, as in run O; rounds 2 and
+3 extract the new routes in a session of their own, size on them and route
+the changed nets; antenna rounds follow. The stage's log gave:
+
+.. code-block:: text
+
+   8_1_eco_before       slow  setup WNS   -0.177 ns  TNS     -1.575 ns
+   round 1 repair       RSZ-0038 Inserted 44 buffers in 51 nets; RSZ-0032 Inserted 27 hold buffers
+   round 1 antennas     GRT-0012 Found 150 antenna violations ... Found 0 antenna violations (96 diodes)
+   8_1_eco_round2       slow  setup WNS   -0.233 ns  TNS     -2.672 ns
+   round 2 sizing       ECO electrical round 1: 20 pins over, 20 drivers to size up
+                        ECO sizing round 2: 9 cells resized, WNS -0.112 TNS -0.469
+                        ECO clock leaves: four leaf buffers sg13g2_buf_16 -> sg13g2_buf_8, TNS -0.430
+   round 2 route        ECO round 2 nets to route again: 124
+                        DRT-0199 Number of violations = 33435 (first iteration)
+
+The detailed route of a round was meant to route the 124 changed nets
+only, as the antenna rounds of the detailed-route stage do (463 violations
+in their first iteration, under a minute). It routed every net again
+instead. Extracting in a session of its own, and locking the cells once rather than
+in each round (commits db26307 to 1fbf158 tried both), did not change
+that, and its cause was not found. Each round therefore ends with a
+full reroute, whose wires differ from those that its sizing was judged on.

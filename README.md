@@ -51,7 +51,7 @@ checks on one database.
 | Utilization | 53% | 52.6% of the 1934.88 x 1292.76 um core | sign-off placement |
 | Outline | 1.5:1 at 53%, die area 2,540,000 to 2,567,000 um2 | die 1954.88 x 1312.76 um, 2,566,288 um2 (the frozen outline) | sign-off goals, make outline |
 | Routing | signals on Metal1 to Metal5, no TopMetal2 | 0 router violations, wires up to Metal5, no TopMetal2 shape | sign-off routing, make check-topmetal2 |
-| DRC, LVS | clean | 0 markers (main rules), LVS clean | sign-off drc, lvs |
+| DRC, LVS | clean | 0 markers (main rules), LVS clean; the extra rules, run once on the release GDS: 0 markers of 862 rules (runs/release.rst) | sign-off drc, lvs; make drc-extra |
 | Antennas | clean | **17 nets over**, worst ratio 445 (limit 200) | sign-off antenna |
 | Static IR drop | 3% per rail | VDD 0.066%, VSS 0.067%, fed at a 100 um chip TopMetal2 grid | sign-off ir |
 | Power | - | 30.09 mW in the sustained workload (estimate, section 8.3 of doc/integration.rst) | sign-off power |
@@ -89,9 +89,15 @@ Open, each with its row in signoff/pending:
 - pclk register skew 0.484 ns against the 300 ps budget; three attempts are recorded in runs/clock_tree.rst.
 
 The sign-off configuration leaves out the kit's extra DRC rules, as a
-release over 10,000 cells does; `make drc-extra` runs them on the release
-GDS; that run had not finished at this release (runs/release.rst). Flat timing across a hierarchy does not
-apply, because the block is a single level.
+release over 10,000 cells does; `make drc-extra` ran them on the release
+GDS of run O (0 markers of 862 rules, 2 h 10 min, runs/release.rst). Flat
+timing across a hierarchy does not apply, because the block is a single
+level.
+
+Run P, a `make signoff` in a fresh clone with the routed ECO of commit
+1fbf158 (parasitics at the sign-off corners, sizing judged on extracted
+parasitics; runs/routing.rst, section 6), was running when this was
+written; until its record lands, the figures above stay those of run O.
 
 ## Using the repository
 
