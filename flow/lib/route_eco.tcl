@@ -212,96 +212,59 @@ global_connect
 route_details_or_all
 
 # ----------------------------------------------------------------
-#  Rounds 2 and 3: sizing on the new routes, routed incrementally
+#  Round 2: sizing on the new routes, then a full reroute
 # ----------------------------------------------------------------
 
 # The full reroute changes every wire, so the routed block is extracted
 # again and sized where it still misses. Sizing by replace_cell keeps the
 # extracted parasitics (flow/lib/eco_sizing.tcl) and is judged on them.
-# The resizer's own setup repair is left out here: on run O's routes it
-# took the slow corner from -0.233 ns to -0.420 ns as it read it, with
+# The resizer's own setup repair is left out here: on run P's first reroute
+# it took the slow corner from -0.233 ns to -0.420 ns as it read it, with
 # estimated wires on the nets it changed.
 #
-# Every standard cell is locked once, before the first incremental global
-# route, and stays locked to the end of the stage: only resized and new
-# cells move. Locking and unlocking them inside each round made the global
-# router take every net as changed, and the detailed route that followed
-# routed every net again (33,613 violations in its first iteration).
-proc routed_round {round} {
-  global report_dir setup_margin max_buffer_share filler_cells
-  read_corner_parasitics 8_1_eco.round$round
-  report_stage 8_1_eco_round${round}_routed
-  report_check_types -max_slew -max_capacitance -max_fanout -violators \
-    > $report_dir/8_1_eco.round${round}_electrical.txt
+# Routing only the changed nets did not work here: with 124 nets' wires
+# removed, the detailed route routed every net again over the old wires
+# (33,435 violations in its first iteration, and six left after twenty
+# iterations), with the extraction in a session of its own and the cells
+# locked. The sized block is therefore routed again from a full global
+# route, as in round 1, with only the sized and new cells free to move.
+read_corner_parasitics 8_1_eco.round2
+report_stage 8_1_eco_round2_routed
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > $report_dir/8_1_eco.round2_electrical.txt
 
-  set placed [placement_snapshot]
-  remove_fillers
+set placed [placement_snapshot]
+remove_fillers
+if {[sta::worst_slack -min -scene fast] < 0} {
   global_route -start_incremental
-  if {[sta::worst_slack -min -scene fast] < 0} {
-    repair_timing -hold -hold_margin 0.05 -setup_margin $setup_margin \
-      -max_buffer_percent $max_buffer_share -match_cell_footprint
-  }
-  upsize_electrical 4 $report_dir/8_1_eco.round${round}_sizing.txt
-  size_setup slow $setup_margin 4 $report_dir/8_1_eco.round${round}_paths.txt
-  size_clock_leaves slow $setup_margin $report_dir/8_1_eco.round${round}_clock.txt
-  size_setup slow $setup_margin 2 $report_dir/8_1_eco.round${round}_paths.txt
-  report_stage 8_1_eco_round${round}_sized
-
-  set changed [changed_cells $placed]
-  foreach inst [dict values $changed] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  detailed_placement
-  set changed [changed_cells $placed]
-  foreach inst [dict values $changed] {
-    if {![[$inst getMaster] isBlock]} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  puts "ECO round $round cells changed: [dict size $changed]"
-  puts "ECO round $round nets to route again: [destroy_wires_on $changed]"
-  global_route -end_incremental -congestion_report_file $report_dir/8_1_eco.congestion_round$round.rpt
-  filler_placement $filler_cells
-  global_connect
-  route_details_or_all
+  repair_timing -hold -hold_margin 0.05 -setup_margin $setup_margin \
+    -max_buffer_percent $max_buffer_share -match_cell_footprint
+  global_route -end_incremental
 }
+upsize_electrical 4 $report_dir/8_1_eco.round2_sizing.txt
+size_setup slow $setup_margin 4 $report_dir/8_1_eco.round2_paths.txt
+size_clock_leaves slow $setup_margin $report_dir/8_1_eco.round2_clock.txt
+size_setup slow $setup_margin 2 $report_dir/8_1_eco.round2_paths.txt
+report_stage 8_1_eco_round2_sized
 
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    dict set held [$inst getName] 1
-  }
-}
+set locked [lock_cells_except [changed_cells $placed]]
+detailed_placement
+unlock_cells $locked
+puts "ECO round 2 cells changed: [dict size [changed_cells $placed]]"
+
+destroy_all_signal_wires
+global_route -congestion_report_file $report_dir/8_1_eco.congestion_round2.rpt
 set locked [lock_cells_except {}]
-routed_round 2
-routed_round 3
+repair_antennas $antenna_diode -iterations $antenna_rounds -ratio_margin $antenna_margin
+unlock_cells $locked
+check_placement -verbose
+filler_placement $filler_cells
+global_connect
+route_details_or_all
 
-# ----------------------------------------------------------------
-#  Antennas
-# ----------------------------------------------------------------
-
-# Diodes are added where the routed wires still break the ratio, with
-# every other cell held in place, and only those nets are routed again
-set round 0
-while {[check_antennas] > 0 && $round < $antenna_reroutes} {
-  remove_fillers
-  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
-  filler_placement $filler_cells
-  global_connect
-  route_details_or_all
-  incr round
-}
+# No antenna round follows the full route: each took 25 to 35 minutes in
+# run O, and in run P a detailed route of a few changed nets routed every
+# net again (round 2 above)
 check_antennas -report_file $report_dir/8_1_eco.antennas.txt
-
-# Every cell locked for the rounds above is placed again, with the cells
-# that the rounds resized or added
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock] &&
-      ![dict exists $held [$inst getName]]} {
-    $inst setPlacementStatus PLACED
-  }
-}
 
 save_stage 8_1_eco
