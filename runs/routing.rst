@@ -348,10 +348,10 @@ was run.
 ===============================================
 
 Run P is ``make signoff`` in a fresh clone of the repository, with the flow
-of commit 1fbf158 and the RTL of run O. Stages 1 to 8 (synthesis to the
+of commit 7078b1a and the RTL of run O. Stages 1 to 8 (synthesis to the
 detailed route) ran in that clone from commit a098689, whose inputs to those
-stages are the same files as at commit 1fbf158, so their stage stamps held
-when the clone was brought to commit 1fbf158 and only the routed ECO and
+stages are the same files as at commit 7078b1a, so their stage stamps held
+when the clone was brought to commit 7078b1a and only the routed ECO and
 the stages after it ran again. Stages 1 to 8 came out identical to run O's:
 the timing reports of detailed placement, the clock tree and the global
 route, the router's violation counts and the antenna report of the
@@ -396,8 +396,8 @@ the nets it changes and times them by wire load models:
 
    [WARNING EST-0027] no estimated parasitics. Using wire load models.
 
-A resized or new cell's nets then count no wire. In a trial of the new
-rounds on run P's first full reroute, its setup repair took the slow corner
+A resized or new cell's nets then count no wire. In the first attempt of
+run P's ECO (commit db26307), on its first full reroute, its setup repair took the slow corner
 from -0.233 ns to -0.420 ns as it read it (TNS -2.672 to -7.962 ns), with
 22 buffers and 15 resized cells. replace_cell keeps a net's extracted
 parasitics when its driver changes size, so the ECO now sizes cells one at
@@ -411,30 +411,99 @@ electrical violations is undone. On run O's final database this took the
 slow corner from -0.316 ns to -0.176 ns and the electrical violations from
 7 to 0, without a new wire.
 
-6.3 The ECO of run P
+6.3 Routing the sized cells
+---------------------------
+
+The first version of the new ECO sized the block on its first full
+reroute and then routed only the nets of the sized and new cells, as the
+antenna rounds of the detailed-route stage do (463 violations in their
+first iteration, under a minute). With 124 nets' wires removed, the
+detailed route routed every net again over the old wires instead:
+
+.. code-block:: text
+
+   ECO round 2 nets to route again: 124
+   [INFO DRT-0199]   Number of violations = 33435.
+   ...
+   [INFO DRT-0199]   Number of violations = 6.     (twentieth iteration)
+
+Extracting in a session of its own (commit db26307) and locking every cell
+once for all rounds rather than in each round (commits aae164f and
+1fbf158) did not change that, and its cause was not found; with the fill
+locked as well, legalization found no room for 24 sized cells (DPL-0036).
+These attempts ran in run P's folder and were stopped. The ECO of commit
+7078b1a therefore routes the sized block again from a full global route,
+as round 1 does, with only the sized and new cells free to move, and runs
+no antenna round after it.
+
+6.4 The ECO of run P
 --------------------
 
-Round 1 repairs with the resizer on the extracted detailed route and routes
-every signal net again from a full global route, as in run O; rounds 2 and
-3 extract the new routes in a session of their own, size on them and route
-the changed nets; antenna rounds follow. The stage's log gave:
+The stage ran for 1,857 s at 8 threads. Its log gave:
 
 .. code-block:: text
 
    8_1_eco_before       slow  setup WNS   -0.177 ns  TNS     -1.575 ns
    round 1 repair       RSZ-0038 Inserted 44 buffers in 51 nets; RSZ-0032 Inserted 27 hold buffers
    round 1 antennas     GRT-0012 Found 150 antenna violations ... Found 0 antenna violations (96 diodes)
+   round 1 route        DRT-0199 Number of violations = 0
    8_1_eco_round2       slow  setup WNS   -0.233 ns  TNS     -2.672 ns
    round 2 sizing       ECO electrical round 1: 20 pins over, 20 drivers to size up
                         ECO sizing round 2: 9 cells resized, WNS -0.112 TNS -0.469
-                        ECO clock leaves: four leaf buffers sg13g2_buf_16 -> sg13g2_buf_8, TNS -0.430
-   round 2 route        ECO round 2 nets to route again: 124
-                        DRT-0199 Number of violations = 33435 (first iteration)
+                        four clock leaf buffers sg13g2_buf_16 -> sg13g2_buf_8, TNS -0.430
+                        ECO round 2 cells changed: 57
+   round 2 antennas     GRT-0015 Inserted 42 diodes ... Found 0 antenna violations
+   round 2 route        DRT-0199 Number of violations = 0
+                        ANT-0002 Found 46 net violations.
+   9_final              slow  setup WNS   -0.092 ns  TNS     -0.470 ns
 
-The detailed route of a round was meant to route the 124 changed nets
-only, as the antenna rounds of the detailed-route stage do (463 violations
-in their first iteration, under a minute). It routed every net again
-instead. Extracting in a session of its own, and locking the cells once rather than
-in each round (commits db26307 to 1fbf158 tried both), did not change
-that, and its cause was not found. Each round therefore ends with a
-full reroute, whose wires differ from those that its sizing was judged on.
+The final stage's reading now equals the sign-off's (-0.092 ns, TNS
+-0.47 ns). The final full reroute moved the slack from the -0.112 ns that
+the sizing read to -0.092 ns, left two SRAM pins over their slew limit
+that the sizing had brought under it, routed the beat-pipe head's clock
+leaf longer (167.3 ps at typical, 117.8 ps in run O) and left 46 antenna
+nets after its antenna repair on the global routes.
+
+6.5 Sign-off
+------------
+
+``make signoff`` of run P gave:
+
+.. code-block:: text
+
+   own check clock-report: FAIL, log in build/signoff/own/clock-report.log
+   SIGNOFF FAIL nefta_pcu (not signed off): 25 passed; failed: clocks, electrical, record; open: antenna, slack; not applicable: frozen, rebuilt, levels, faults
+
+The other six own checks passed. The electrical check failed on the pending
+capacitance row, under which nothing failed any more, and the record on
+runs/signoff.csv, which held run O's figures. The figures of run P are
+listed below against run O.
+
+========================== ================== ==================
+Figure                     Run O              Run P
+========================== ================== ==================
+Setup, slow corner         -0.316 ns (34)     -0.092 ns (8)
+Setup TNS, slow corner     -4.12 ns           -0.47 ns
+Setup, typical / fast      +1.755 / +2.449 ns +1.738 / +2.414 ns
+Hold, fast corner          +0.033 ns          +0.044 ns
+Slew pins over, slow       6, worst 0.978 ns  2, worst 0.814 ns
+Slew pins over, typical    4, worst 0.575 ns  0
+Capacitance pins over      1, 303.7 fF        0
+Clock-pin slew, typical    117.8 ps           167.3 ps (2 pins)
+pclk register skew, slow   0.484 ns           0.522 ns
+Port registers from mean   0.213 ns           0.266 ns
+Antenna nets over          17                 46
+IR drop VDD / VSS          0.066% / 0.067%    0.065% / 0.066%
+Power                      30.09 mW           30.09 mW
+DRC markers, main rules    0                  0
+Lane 0 G1 / K1, stage      -0.058 / +0.047 ns -0.090 / -0.092 ns
+table
+Lane 1 G1 / K1, stage      +0.155 / +0.366 ns +0.007 / +0.211 ns
+table
+========================== ================== ==================
+
+Run O's stage table was read on the nominal extraction and run P's on the
+slow corner's (capacitance times 1.12), so the stage rows are not alike;
+the sign-off rows are. Run P is the better database on setup and the
+electrical limits, and the worse on antennas and on the clock-pin slew;
+release 1.0 is run P, the one database made by one ``make signoff``.

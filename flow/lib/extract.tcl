@@ -2,12 +2,11 @@
 #  extract.tcl  Nominal extraction of a database, in a session of its own
 # ================================================================
 
-# Extraction rewrites the wires of the session's database, after which the
-# detailed router of that session routes every net again rather than the
-# changed ones (in a trial ECO on run O's routed database, the first
-# iteration of such a route ran 15 minutes at 4 threads with 19,501
-# violations). The ECO therefore extracts a copy in this session and reads
-# the SPEF back.
+# Extraction drops the router's patches from the session's database (the
+# final stage writes its database and DEF before it extracts, for that
+# reason).
+# The ECO's session keeps its database as the router left it and extracts
+# a copy in this session, reading the SPEF back.
 
 source flow/nefta_pcu/setup.tcl
 source flow/lib/parasitics.tcl
