@@ -65,11 +65,11 @@ detail-route: global-route
 	  $(OPENROAD) flow/lib/detail_route.tcl
 
 route-eco: detail-route
-	@$(STAGE) 8_1_eco "$(FLOW_BUILD)/8_detail_route.hash flow/lib/route_eco.tcl flow/lib/parasitics.tcl flow/lib/eco_sizing.tcl $(ROUTE)" \
+	@$(STAGE) 8_1_eco "$(FLOW_BUILD)/8_detail_route.hash flow/lib/route_eco.tcl flow/lib/parasitics.tcl flow/lib/extract.tcl flow/lib/eco_sizing.tcl $(ROUTE)" \
 	  $(OPENROAD) flow/lib/route_eco.tcl
 
 final: route-eco
-	@$(STAGE) 9_final "$(FLOW_BUILD)/8_1_eco.hash flow/lib/final.tcl flow/lib/parasitics.tcl $(ROUTE)" \
+	@$(STAGE) 9_final "$(FLOW_BUILD)/8_1_eco.hash flow/lib/final.tcl flow/lib/parasitics.tcl flow/lib/extract.tcl $(ROUTE)" \
 	  $(OPENROAD) flow/lib/final.tcl
 
 FINAL := $(FLOW_BUILD)/9_final

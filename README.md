@@ -82,7 +82,10 @@ pending capacitance row under which nothing failed any more, and the record
 were open. The sign-off command was then run once more on the same database
 with `--record`, which wrote runs/signoff.csv, and once with `--release`
 (runs/release.rst); signoff/pending now holds run P's rows. Later commits
-changed only documents and the comments of flow/lib/extract.tcl.
+changed documents and the comments of flow/lib/extract.tcl, and listed that
+script, which the ECO and final stages run, among those stages' inputs,
+where it was missing; a `make signoff` at a later commit therefore runs
+the routed ECO and the stages after it again.
 
 Closed:
 
