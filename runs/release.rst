@@ -40,7 +40,41 @@ pix_out_rdy and the power netlist with one cell off VDD, as it must.
 2 Release run
 =============
 
-RELEASE_PLACEHOLDER
+The sign-off command was run three times on run P's database. ``make
+signoff`` ran it plainly (runs/routing.rst, section 6.5). A second run with
+``--record`` wrote runs/signoff.csv from run P's figures; it ended
+SIGNOFF FAIL on clocks and electrical, because signoff/pending still held
+run O's rows in that clone. After signoff/pending was given run P's rows,
+``signoff run signoff/nefta_pcu.toml --release`` on the release database
+gave:
+
+.. code-block:: text
+
+   SIGNOFF FAIL nefta_pcu (not signed off): 26 passed; failed: antenna, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+
+The items that it leaves open are listed below.
+
+=========== ================================================================
+Check       Item
+=========== ================================================================
+antenna     46 nets over, worst cumulative ratio 1059.7 on Metal4 at
+            u_frame_bus.stage2_q[8]/D; 365.8 at the zone memory's A_DIN[7]
+slack       setup at the slow corner, -0.092 ns, 8 of 9,032 endpoints,
+            TNS -0.47 ns (lane 0's K1 blue and G1 red)
+clocks      clock-pin slew at typical, 167.3 ps on 2 of 4,316 pins
+            (pix_out_hsync), in both modes
+electrical  slew of lane 0's blue regamma SRAM at the slow corner:
+            A_DIN[18] 0.814 ns and A_MEN 0.602 ns (limit 0.595 ns), in
+            both modes
+=========== ================================================================
+
+The record check passed against the figures just recorded. A plain run of
+the sign-off command on the same database, with the same pending rows,
+then ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN nefta_pcu (not signed off): 26 passed; open: antenna, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
 
 3 Extra DRC rules
 =================

@@ -507,3 +507,6 @@ slow corner's (capacitance times 1.12), so the stage rows are not alike;
 the sign-off rows are. Run P is the better database on setup and the
 electrical limits, and the worse on antennas and on the clock-pin slew;
 release 1.0 is run P, the one database made by one ``make signoff``.
+With run P's figures recorded and its rows in signoff/pending, the sign-off
+command on the same database ends SIGNOFF OPEN: 26 checks pass, and
+antenna, slack, clocks and electrical are open (runs/release.rst).

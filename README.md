@@ -61,7 +61,7 @@ own checks on one database.
 | Scan | eight chains, chain 7 hclk, 20 MHz shift | eight chains of 551 to 552 (pclk) and 457 (hclk) flops, each shifts its pattern back | make scan-shift-routed |
 | Reset | no control output unknown after reset | none unknown (four-state Icarus run) | make fourstate |
 | Hand-off views | read back without error | LEF, netlists, Liberty, SPEF and SDC of run P read back; slow setup -0.092 ns and fast hold +0.044 ns, as at the sign-off | make views, check-views (runs/release.rst) |
-| Sign-off | SIGNOFF PASS | **not signed off**: `make signoff` ended SIGNOFF FAIL (25 passed; failed: clocks, electrical, record; open: antenna, slack), and the own clock report misses the skew budget; see Status | make signoff, run P |
+| Sign-off | SIGNOFF PASS | **not signed off**: `make signoff` ended SIGNOFF FAIL (25 passed; failed: clocks, electrical, record; open: antenna, slack); with run P's record and pending rows, the sign-off command on the same database ends SIGNOFF OPEN (26 passed; open: antenna, slack, clocks, electrical), and the own clock report misses the skew budget; see Status | make signoff, run P; runs/release.rst |
 
 ## Status
 
@@ -80,8 +80,10 @@ files, so make reran only the routed ECO and the stages after it. Its
 pending capacitance row under which nothing failed any more, and the record
 (runs/signoff.csv still held run O's figures) failed, and slack and antenna
 were open. The sign-off command was then run once more on the same database
-with `--record`, which wrote runs/signoff.csv, and once with `--release`
-(runs/release.rst); signoff/pending now holds run P's rows. Later commits
+with `--record`, which wrote runs/signoff.csv, once with `--release`
+(SIGNOFF FAIL on antenna, slack, clocks and electrical, runs/release.rst)
+and once plainly after signoff/pending was given run P's rows: SIGNOFF
+OPEN, 26 checks passed, antenna, slack, clocks and electrical open. Later commits
 changed documents and the comments of flow/lib/extract.tcl, and listed that
 script, which the ECO and final stages run, among those stages' inputs,
 where it was missing; a `make signoff` at a later commit therefore runs
