@@ -19,7 +19,7 @@ SDC      := constraints/nefta_pcu_func.sdc constraints/nefta_pcu_shift.sdc
 PLACED   := $(FLOW_BUILD)/5_detail_place.odb
 STITCHED := $(FLOW_BUILD)/4_2_scan_stitch.odb
 
-.PHONY: synth floorplan scan global-place stitch place clock global-route detail-route route-eco final gds
+.PHONY: synth floorplan scan global-place stitch place clock global-route detail-route route-eco route-eco-size final gds
 .PHONY: ci ci-flow check-floorplan check-floorplan-fault early signoff-ci clean-flow
 
 # ----------------------------------------------------------------
@@ -65,11 +65,15 @@ detail-route: global-route
 	  $(OPENROAD) flow/lib/detail_route.tcl
 
 route-eco: detail-route
-	@$(STAGE) 8_1_eco "$(FLOW_BUILD)/8_detail_route.hash flow/lib/route_eco.tcl flow/lib/parasitics.tcl flow/lib/extract.tcl flow/lib/eco_sizing.tcl $(ROUTE)" \
+	@$(STAGE) 8_1_eco "$(FLOW_BUILD)/8_detail_route.hash flow/lib/route_eco.tcl flow/lib/parasitics.tcl flow/lib/extract.tcl flow/lib/eco_place.tcl $(ROUTE)" \
 	  $(OPENROAD) flow/lib/route_eco.tcl
 
-final: route-eco
-	@$(STAGE) 9_final "$(FLOW_BUILD)/8_1_eco.hash flow/lib/final.tcl flow/lib/parasitics.tcl flow/lib/extract.tcl $(ROUTE)" \
+route-eco-size: route-eco
+	@$(STAGE) 8_2_eco "$(FLOW_BUILD)/8_1_eco.hash flow/lib/route_eco_size.tcl flow/lib/parasitics.tcl flow/lib/extract.tcl flow/lib/eco_sizing.tcl flow/lib/eco_place.tcl $(ROUTE)" \
+	  $(OPENROAD) flow/lib/route_eco_size.tcl
+
+final: route-eco-size
+	@$(STAGE) 9_final "$(FLOW_BUILD)/8_2_eco.hash flow/lib/final.tcl flow/lib/parasitics.tcl flow/lib/extract.tcl $(ROUTE)" \
 	  $(OPENROAD) flow/lib/final.tcl
 
 FINAL := $(FLOW_BUILD)/9_final

@@ -80,6 +80,204 @@ proc neighbour_masters {master_name} {
   return $neighbours
 }
 
+# ----------------------------------------------------------------
+#  Resizing in place on a routed block
+# ----------------------------------------------------------------
+
+# Each size is tried in place: the cell takes free space beside it (fill
+# removed), so that no other cell moves, and each of its signal pins must
+# lie inside the Metal1 guides of its net. A pin that only overlapped them
+# was left unrouted ("pin not visited"). The router then mends the touched wires inside
+# the old guides. On run P's ECO database, legalization moved resized
+# cells out of their nets' guides, and the detailed route stopped at 370
+# violations with pins it could not reach ("pin not visited").
+
+# Standard cells of each row, by the row's lower edge, sorted by their
+# left edges; the row segments that the SRAM halos leave, and each row's
+# orientation
+proc build_row_index {} {
+  global row_index row_segments row_orient row_levels site
+  set row_index [dict create]
+  set row_segments [dict create]
+  set row_orient [dict create]
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_segments [$box yMin] [list [$box xMin] [$box xMax]]
+    dict set row_orient [$box yMin] [$row getOrient]
+  }
+  set row_levels [lsort -integer [dict keys $row_segments]]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {NONE UNPLACED}} continue
+    set box [$inst getBBox]
+    dict lappend row_index [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+  }
+  dict for {y cells} $row_index {
+    dict set row_index $y [lsort -integer -index 0 $cells]
+  }
+}
+
+proc db_instance {inst} {
+  sta::sta_to_db_inst $inst
+}
+
+# Free spaces of a row that meet the window from low to high, leaving out
+# the named cell
+proc row_gaps {y low high name} {
+  global row_index row_segments
+  if {![dict exists $row_segments $y]} {
+    return {}
+  }
+  set cells {}
+  if {[dict exists $row_index $y]} {
+    set cells [dict get $row_index $y]
+  }
+  set gaps {}
+  foreach segment [dict get $row_segments $y] {
+    lassign $segment segment_low segment_high
+    if {$segment_high <= $low || $segment_low >= $high} continue
+    set start [lsearch -bisect -integer -index 0 $cells $low]
+    set edge $segment_low
+    set index [expr {max($start - 1, 0)}]
+    if {$index > 0} {
+      set edge [expr {max($edge, [lindex $cells [expr {$index - 1}] 1])}]
+    }
+    for {} {$index < [llength $cells]} {incr index} {
+      lassign [lindex $cells $index] x0 x1 other
+      if {$other eq $name || $x1 <= $segment_low} continue
+      if {$x0 >= $segment_high || $x0 >= $high + 100000} break
+      if {$x0 > $edge} {
+        lappend gaps [list $edge $x0]
+      }
+      set edge [expr {max($edge, $x1)}]
+    }
+    if {$segment_high > $edge} {
+      lappend gaps [list $edge $segment_high]
+    }
+  }
+  set near {}
+  foreach gap $gaps {
+    if {[lindex $gap 1] > $low && [lindex $gap 0] < $high} {
+      lappend near $gap
+    }
+  }
+  return $near
+}
+
+proc pins_in_guides {db_inst} {
+  foreach iterm [$db_inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$iterm getSigType] in {POWER GROUND}} continue
+    set pin [$iterm getBBox]
+    set boxes {}
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getName] eq "Metal1"} {
+        lappend boxes [$guide getBox]
+      }
+    }
+    # The pin's corners and centre must each lie in a guide
+    set x0 [$pin xMin]
+    set x1 [$pin xMax]
+    set y0 [$pin yMin]
+    set y1 [$pin yMax]
+    foreach point [list [list $x0 $y0] [list $x0 $y1] [list $x1 $y0] [list $x1 $y1] \
+                     [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]] {
+      lassign $point x y
+      set inside 0
+      foreach box $boxes {
+        if {[$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax]} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# Master, lower-left corner and orientation of a cell
+proc cell_state {inst} {
+  set db_inst [db_instance $inst]
+  set box [$db_inst getBBox]
+  list [[$db_inst getMaster] getName] [$box xMin] [$box yMin] [$db_inst getOrient]
+}
+
+# Puts a cell into a state from cell_state, keeping the row index
+proc set_cell_state {inst state} {
+  global row_index
+  lassign $state master x y orient
+  set db_inst [db_instance $inst]
+  set name [$db_inst getName]
+  set old_y [[$db_inst getBBox] yMin]
+  set cells [dict get $row_index $old_y]
+  set index [lsearch -exact -index 2 $cells $name]
+  if {$index < 0} {
+    error "$name is missing from the row index"
+  }
+  dict set row_index $old_y [lreplace $cells $index $index]
+  if {[[$db_inst getMaster] getName] ne $master} {
+    replace_cell $inst $master
+  }
+  $db_inst setOrient $orient
+  $db_inst setLocation $x $y
+  set box [$db_inst getBBox]
+  set entry [list [$box xMin] [$box xMax] $name]
+  set cells {}
+  if {[dict exists $row_index $y]} {
+    set cells [dict get $row_index $y]
+  }
+  set at [expr {[lsearch -bisect -integer -index 0 $cells [$box xMin]] + 1}]
+  dict set row_index $y [linsert $cells $at $entry]
+}
+
+# Gives a cell another master in place. The new master keeps the old
+# one's left edge, centre or right edge where the space that the
+# neighbours leave holds it, and otherwise takes the nearest free space,
+# in its row or up to two rows above or below, within 8 um of it. Returns 0, with nothing changed, where no such place keeps
+# every signal pin inside a Metal1 guide of its net.
+proc resize_cell {inst master} {
+  global row_levels row_orient site
+  set db_inst [db_instance $inst]
+  set width [[[ord::get_db] findMaster $master] getWidth]
+  set before [cell_state $inst]
+  lassign $before old_master x y orient
+  set old_width [[$db_inst getMaster] getWidth]
+  set name [$db_inst getName]
+  set reach 8000
+  set level [lsearch -exact -integer $row_levels $y]
+  set places {}
+  foreach step {0 -1 1 -2 2} {
+    set other [expr {$level + $step}]
+    if {$other < 0 || $other >= [llength $row_levels]} continue
+    set row_y [lindex $row_levels $other]
+    foreach gap [row_gaps $row_y [expr {$x - $reach}] [expr {$x + $width + $reach}] $name] {
+      lassign $gap left right
+      if {$right - $left < $width} continue
+      # Left edges kept, centres kept (on the site grid) and right edges kept
+      foreach wanted [list $x [expr {$x + (($old_width - $width) / 2 / $site) * $site}] \
+                        [expr {$x + $old_width - $width}]] {
+        set place_x [expr {min(max($wanted, $left), $right - $width)}]
+        if {abs($place_x - $x) > $reach} continue
+        lappend places [list [expr {abs($place_x - $wanted) + abs($row_y - $y)}] $place_x $row_y \
+                          [dict get $row_orient $row_y]]
+      }
+    }
+  }
+  foreach place [lrange [lsort -integer -index 0 [lsort -unique $places]] 0 7] {
+    lassign $place cost place_x row_y row_orientation
+    set_cell_state $inst [list $master $place_x $row_y $row_orientation]
+    if {[pins_in_guides $db_inst]} {
+      return 1
+    }
+    set_cell_state $inst $before
+  }
+  return 0
+}
+
 proc electrical_violations {} {
   expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
 }
@@ -112,7 +310,9 @@ proc escaped {name} {
 
 # Endpoint pin and the cells on the data section of each setup path below
 # the margin at the corner, with the stage delay each adds, from the
-# timer's own report. The last line of a data section is the endpoint.
+# timer's own report. The last line of a data section is the endpoint;
+# its register is listed too, since its size sets the setup time and the
+# load on the last stage.
 proc setup_path_stages {corner margin count file} {
   report_checks -path_delay max -scenes $corner -group_path_count $count -endpoint_path_count 1 \
     -slack_max $margin -format full -digits 4 > $file
@@ -131,7 +331,7 @@ proc setup_path_stages {corner margin count file} {
       if {$start ne "" && [llength $stages] > 1} {
         set end [lindex $stages end]
         set cells {}
-        foreach stage [lrange $stages 0 end-1] {
+        foreach stage $stages {
           set inst [get_cells -quiet [escaped [lindex $stage 0]]]
           if {$inst ne ""} {
             lappend cells [list $inst [lindex $stage 1] [lindex $stage 2]]
@@ -192,20 +392,21 @@ proc size_setup {corner margin rounds file} {
         foreach stage $stages {
           lassign $stage inst cell delay
           if {[dict exists $moves [get_full_name $inst]]} continue
+          set state [cell_state $inst]
           foreach size [neighbour_masters $cell] {
-            replace_cell $inst $size
+            if {![resize_cell $inst $size]} continue
             set slack [endpoint_slack $pin $corner]
-            replace_cell $inst $cell
+            set_cell_state $inst $state
             if {$slack ne "" && $slack > $best_slack} {
-              set best [list $inst $cell $size]
+              set best [list $inst $state $size]
               set best_slack $slack
             }
           }
         }
         if {$best eq ""} break
-        lassign $best inst cell size
-        replace_cell $inst $size
-        dict set moves [get_full_name $inst] [list $inst $cell $size]
+        lassign $best inst state size
+        resize_cell $inst $size
+        dict set moves [get_full_name $inst] [list $inst $state $size]
       }
     }
     if {![dict size $moves]} {
@@ -218,8 +419,9 @@ proc size_setup {corner margin rounds file} {
     if {[lindex $after 0] < [lindex $before 0] || [lindex $after 1] < [lindex $before 1] ||
         ([lindex $after 2] < 0 && [lindex $after 2] < [lindex $before 2]) ||
         [lindex $after 3] > [lindex $before 3]} {
-      dict for {name move} $moves {
-        replace_cell [lindex $move 0] [lindex $move 1]
+      foreach name [lreverse [dict keys $moves]] {
+        set move [dict get $moves $name]
+        set_cell_state [lindex $move 0] [lindex $move 1]
       }
       puts "ECO sizing round $round undone"
       break
@@ -251,17 +453,25 @@ proc upsize_electrical {rounds file} {
       if {$inst eq ""} continue
       set cell [get_name [get_lib_cells -of_objects [get_cells $inst]]]
       set larger [larger_masters $cell]
-      if {[llength $larger]} {
-        dict set drivers $inst [list $cell [lindex $larger 0]]
+      if {[llength $larger] && ![dict exists $drivers $inst]} {
+        dict set drivers $inst [list $cell $larger]
       }
     }
     close $channel
     puts "ECO electrical round $round: $count pins over, [dict size $drivers] drivers to size up"
     if {![dict size $drivers]} break
+    set sized 0
     dict for {inst pair} $drivers {
-      replace_cell $inst [lindex $pair 1]
+      foreach master [lindex $pair 1] {
+        if {[resize_cell [get_cells $inst] $master]} {
+          dict set resized $inst 1
+          incr sized
+          break
+        }
+      }
     }
-    set resized [dict merge $drivers $resized]
+    puts "ECO electrical round $round: $sized drivers sized up in place"
+    if {!$sized} break
   }
   return [dict keys $resized]
 }
@@ -277,9 +487,10 @@ proc clock_pin {inst} {
 }
 
 # Clock leaves by the endpoints below the margin. For each such path the
-# buffer that drives the capture register's clock pin is tried one size
-# down (a later capture edge) and the one that drives the launch
-# register's clock pin one size up (an earlier launch edge). A move stays
+# buffer that drives the capture register's clock pin is tried one and two
+# sizes down (a later capture edge) and the one that drives the launch
+# register's clock pin one and two sizes up (an earlier launch edge); the
+# better of the two is kept. A move stays
 # if it raises the total negative slack, leaves the worst setup slack no
 # worse, keeps hold at the fast corner at 10 ps or more (or no worse than
 # before) and adds no slew or capacitance violation.
@@ -309,20 +520,29 @@ proc size_clock_leaves {corner margin file} {
       set inst [get_cells $leaf]
       set cell [get_name [get_lib_cells -of_objects $inst]]
       set masters [footprint_masters $cell]
-      set index [expr {[lsearch -exact $masters $cell] + $step}]
-      if {$index < 0 || $index >= [llength $masters]} continue
-      set size [lindex $masters $index]
-      replace_cell $inst $size
-      set after [timing_figures $corner]
       set hold_floor [expr {min([lindex $before 2], 0.010)}]
-      if {[lindex $after 1] > [lindex $before 1] + 0.001 && [lindex $after 0] >= [lindex $before 0] &&
-          [lindex $after 2] >= $hold_floor && [lindex $after 3] <= [lindex $before 3]} {
+      set best ""
+      set best_figures $before
+      set state [cell_state $inst]
+      foreach offset [list $step [expr {2 * $step}]] {
+        set index [expr {[lsearch -exact $masters $cell] + $offset}]
+        if {$index < 0 || $index >= [llength $masters]} continue
+        set size [lindex $masters $index]
+        if {![resize_cell $inst $size]} continue
+        set after [timing_figures $corner]
+        set_cell_state $inst $state
+        if {[lindex $after 1] > [lindex $best_figures 1] + 0.001 && [lindex $after 0] >= [lindex $before 0] &&
+            [lindex $after 2] >= $hold_floor && [lindex $after 3] <= [lindex $before 3]} {
+          set best $size
+          set best_figures $after
+        }
+      }
+      if {$best ne ""} {
+        resize_cell $inst $best
         puts [format "ECO clock leaf %s %s -> %s: WNS %.3f TNS %.3f hold WNS %.3f electrical %d" \
-          $leaf $cell $size {*}$after]
+          $leaf $cell $best {*}$best_figures]
         dict set moved $leaf 1
-        set before $after
-      } else {
-        replace_cell $inst $cell
+        set before $best_figures
       }
     }
   }

@@ -7,7 +7,7 @@ source flow/nefta_pcu/route.tcl
 source flow/lib/parasitics.tcl
 
 set ::clock_tree_built 1
-load_stage 8_1_eco
+load_stage 8_2_eco
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------

@@ -5,83 +5,13 @@
 source flow/lib/common.tcl
 source flow/nefta_pcu/route.tcl
 source flow/lib/parasitics.tcl
-source flow/lib/eco_sizing.tcl
+source flow/lib/eco_place.tcl
 
 set ::clock_tree_built 1
 load_stage 8_detail_route
 set_routing_layers -signal $route_min-$signal_max -clock $clock_min-$signal_max
 set block [ord::get_db_block]
 corner_wire_rc
-
-# ----------------------------------------------------------------
-#  Placement bookkeeping
-# ----------------------------------------------------------------
-
-# Name, location and master of every cell
-proc placement_snapshot {} {
-  set placed {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-  }
-  return $placed
-}
-
-# Cells that are new, moved or resized since the snapshot
-proc changed_cells {placed} {
-  set changed {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placed $name] &&
-        [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-    dict set changed $name $inst
-  }
-  return $changed
-}
-
-# Every placed standard cell that is not in the given set, fill aside, is
-# locked, so that legalization moves only new and resized cells. Diodes and
-# repair buffers placed among unlocked cells once moved their neighbours up
-# to 100 rows and set off a reroute of 25 to 35 minutes (run O). With the
-# fill locked as well, legalization found no room for 24 of 57 resized
-# cells (DPL-0036).
-proc lock_cells_except {free} {
-  global filler_cells
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
-    if {[[$inst getMaster] getName] in $filler_cells} continue
-    if {[dict exists $free [$inst getName]]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-  return $locked
-}
-
-proc unlock_cells {locked} {
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-# Signal nets on the given cells lose their detailed wires
-proc destroy_wires_on {cells} {
-  set nets {}
-  foreach inst [dict values $cells] {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  return [dict size $nets]
-}
 
 proc destroy_all_signal_wires {} {
   foreach net [[ord::get_db_block] getNets] {
@@ -92,18 +22,13 @@ proc destroy_all_signal_wires {} {
   }
 }
 
-proc route_details {} {
-  global seed route_end_round report_dir
-  detailed_route -or_seed $seed -droute_end_iter $route_end_round -verbose 1 \
-    -output_drc $report_dir/8_1_eco.drc.rpt
-}
 
 # Should the router refuse a wire that it reads back (DRT-1010 on a
 # non-orthogonal wire, runs L and N), every signal net is routed again
 # from a full global route
 proc route_details_or_all {} {
   global antenna_diode antenna_rounds antenna_margin filler_cells
-  if {[catch route_details message]} {
+  if {[catch {route_details 8_1_eco} message]} {
     puts "ECO route stopped ($message); all signal wires are routed again"
     remove_fillers
     destroy_all_signal_wires
@@ -113,7 +38,7 @@ proc route_details_or_all {} {
     unlock_cells $locked
     filler_placement $filler_cells
     global_connect
-    route_details
+    route_details 8_1_eco
   }
 }
 
@@ -186,6 +111,15 @@ repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer
   -repair_tns 100 -match_cell_footprint
 repair_timing -hold -hold_margin 0.05 -setup_margin $setup_margin \
   -max_buffer_percent $max_buffer_share -match_cell_footprint
+
+# The repairs above time each net they create with no wire (EST-0027), so
+# their new buffers come out small: on run P's first reroute, sg13g2_buf_1
+# repair buffers drove the SRAM data inputs over 130 to 390 um and 20
+# SRAM pins missed their slew limit (up to 1.00 ns against 0.595 ns).
+# Every net is about to be routed again, so the design is repaired once
+# more on placement estimates, which give the new nets their wires.
+estimate_parasitics -placement
+repair_design {*}$design_repair
 set locked [lock_cells_except [changed_cells $placed]]
 detailed_placement
 unlock_cells $locked
@@ -211,60 +145,10 @@ check_placement -verbose
 global_connect
 route_details_or_all
 
-# ----------------------------------------------------------------
-#  Round 2: sizing on the new routes, then a full reroute
-# ----------------------------------------------------------------
-
-# The full reroute changes every wire, so the routed block is extracted
-# again and sized where it still misses. Sizing by replace_cell keeps the
-# extracted parasitics (flow/lib/eco_sizing.tcl) and is judged on them.
-# The resizer's own setup repair is left out here: on run P's first reroute
-# it took the slow corner from -0.233 ns to -0.420 ns as it read it, with
-# estimated wires on the nets it changed.
-#
-# Routing only the changed nets did not work here: with 124 nets' wires
-# removed, the detailed route routed every net again over the old wires
-# (33,435 violations in its first iteration, and six left after twenty
-# iterations), with the extraction in a session of its own and the cells
-# locked. The sized block is therefore routed again from a full global
-# route, as in round 1, with only the sized and new cells free to move.
-read_corner_parasitics 8_1_eco.round2
-report_stage 8_1_eco_round2_routed
-report_check_types -max_slew -max_capacitance -max_fanout -violators \
-  > $report_dir/8_1_eco.round2_electrical.txt
-
-set placed [placement_snapshot]
-remove_fillers
-if {[sta::worst_slack -min -scene fast] < 0} {
-  global_route -start_incremental
-  repair_timing -hold -hold_margin 0.05 -setup_margin $setup_margin \
-    -max_buffer_percent $max_buffer_share -match_cell_footprint
-  global_route -end_incremental
-}
-upsize_electrical 4 $report_dir/8_1_eco.round2_sizing.txt
-size_setup slow $setup_margin 4 $report_dir/8_1_eco.round2_paths.txt
-size_clock_leaves slow $setup_margin $report_dir/8_1_eco.round2_clock.txt
-size_setup slow $setup_margin 2 $report_dir/8_1_eco.round2_paths.txt
-report_stage 8_1_eco_round2_sized
-
-set locked [lock_cells_except [changed_cells $placed]]
-detailed_placement
-unlock_cells $locked
-puts "ECO round 2 cells changed: [dict size [changed_cells $placed]]"
-
-destroy_all_signal_wires
-global_route -congestion_report_file $report_dir/8_1_eco.congestion_round2.rpt
-set locked [lock_cells_except {}]
-repair_antennas $antenna_diode -iterations $antenna_rounds -ratio_margin $antenna_margin
-unlock_cells $locked
-check_placement -verbose
-filler_placement $filler_cells
-global_connect
-route_details_or_all
-
-# No antenna round follows the full route: each took 25 to 35 minutes in
-# run O, and in run P a detailed route of a few changed nets routed every
-# net again (round 2 above)
+# The sizing and antenna rounds on these routes follow in a session of
+# their own (flow/lib/route_eco_size.tcl): in this session, whose global
+# route is loaded, every later detailed route routed every net again over
+# the old wires (runs/routing.rst, section 7)
 check_antennas -report_file $report_dir/8_1_eco.antennas.txt
 
 save_stage 8_1_eco
