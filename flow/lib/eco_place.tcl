@@ -55,6 +55,19 @@ proc route_details {stage} {
     -output_drc $report_dir/$stage.drc.rpt
 }
 
+# The router writes its report only where violations remain; a stage that
+# routes in rounds stops on the first round that leaves one
+proc require_clean_route {stage} {
+  global report_dir
+  set report $report_dir/$stage.drc.rpt
+  if {![file exists $report]} {
+    error "$report is missing"
+  }
+  if {[file size $report] > 0} {
+    error "the detailed route left violations, listed in $report"
+  }
+}
+
 # Signal nets on the given cells lose their detailed wires; returns their
 # number
 proc destroy_wires_on {cells} {

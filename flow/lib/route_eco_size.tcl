@@ -37,6 +37,7 @@ proc antenna_rounds {rounds} {
     filler_placement $filler_cells
     global_connect
     route_details 8_2_eco
+    require_clean_route 8_2_eco
     incr round
   }
 }
@@ -93,6 +94,7 @@ antenna_rounds $antenna_reroutes
 foreach name {8_2_eco.round1 8_2_eco.round2 8_2_eco.round3} {
   if {[sizing_round $name] == 0} break
   route_details 8_2_eco
+  require_clean_route 8_2_eco
   antenna_rounds $antenna_reroutes
 }
 
