@@ -86,11 +86,19 @@ proc neighbour_masters {master_name} {
 
 # Each size is tried in place: the cell takes free space beside it (fill
 # removed), so that no other cell moves, and each of its signal pins must
-# lie inside the Metal1 guides of its net. A pin that only overlapped them
-# was left unrouted ("pin not visited"). The router then mends the touched wires inside
-# the old guides. On run P's ECO database, legalization moved resized
-# cells out of their nets' guides, and the detailed route stopped at 370
-# violations with pins it could not reach ("pin not visited").
+# keep half its area inside the Metal1 guides of its net, or as much as it
+# had there. The wires of the changed cells' nets are then removed and the
+# router routes them again inside their old guides. Three tests on the
+# routed ECO database decided the rule:
+# - legalized by detailed_placement, resized cells moved out of their
+#   nets' guides, and the detailed route stopped at 370 violations with
+#   pins it could not reach ("pin not visited");
+# - kept in place with pins that merely overlapped their guides, and the
+#   old wires left on, the old pin vias shorted the new pins, some pins
+#   were still not reached, and the route stuck at 232 violations;
+# - with pins held wholly inside their guides the route was clean, but
+#   fewer cells could be sized (-0.090 ns); on that database the rule
+#   above sized 19 more cells, and the route ended clean at -0.076 ns.
 
 # Standard cells of each row, by the row's lower edge, sorted by their
 # left edges; the row segments that the SRAM halos leave, and each row's
@@ -165,35 +173,57 @@ proc row_gaps {y low high name} {
   return $near
 }
 
-proc pins_in_guides {db_inst} {
+# Area of a pin inside the Metal1 guides of its net
+proc guide_overlap {iterm} {
+  set pin [$iterm getBBox]
+  set area 0.0
+  foreach guide [[$iterm getNet] getGuides] {
+    if {[[$guide getLayer] getName] ne "Metal1"} continue
+    set box [$guide getBox]
+    set width [expr {min([$box xMax], [$pin xMax]) - max([$box xMin], [$pin xMin])}]
+    set height [expr {min([$box yMax], [$pin yMax]) - max([$box yMin], [$pin yMin])}]
+    if {$width > 0 && $height > 0} {
+      set area [expr {$area + double($width) * $height}]
+    }
+  }
+  return $area
+}
+
+proc signal_iterms {db_inst} {
+  set iterms {}
   foreach iterm [$db_inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || [$iterm getSigType] in {POWER GROUND}} continue
-    set pin [$iterm getBBox]
-    set boxes {}
-    foreach guide [$net getGuides] {
-      if {[[$guide getLayer] getName] eq "Metal1"} {
-        lappend boxes [$guide getBox]
-      }
+    lappend iterms $iterm
+  }
+  return $iterms
+}
+
+# Each pin's area inside its guides as the router left it, taken before
+# the cell's first change in this session
+set routed_overlap [dict create]
+proc note_routed_overlap {db_inst} {
+  global routed_overlap
+  foreach iterm [signal_iterms $db_inst] {
+    set key [$db_inst getName]/[[$iterm getMTerm] getName]
+    if {![dict exists $routed_overlap $key]} {
+      dict set routed_overlap $key [guide_overlap $iterm]
     }
-    # The pin's corners and centre must each lie in a guide
-    set x0 [$pin xMin]
-    set x1 [$pin xMax]
-    set y0 [$pin yMin]
-    set y1 [$pin yMax]
-    foreach point [list [list $x0 $y0] [list $x0 $y1] [list $x1 $y0] [list $x1 $y1] \
-                     [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]] {
-      lassign $point x y
-      set inside 0
-      foreach box $boxes {
-        if {[$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax]} {
-          set inside 1
-          break
-        }
-      }
-      if {!$inside} {
-        return 0
-      }
+  }
+}
+
+# Each signal pin must keep half its area inside its Metal1 guides, or as
+# much as it had there as routed
+proc pins_in_guides {db_inst} {
+  global routed_overlap
+  foreach iterm [signal_iterms $db_inst] {
+    set pin [$iterm getBBox]
+    set area [expr {double([$pin dx]) * [$pin dy]}]
+    set key [$db_inst getName]/[[$iterm getMTerm] getName]
+    set before [dict get $routed_overlap $key]
+    set now [guide_overlap $iterm]
+    if {$now <= 0 || $now < min($before, 0.5 * $area)} {
+      return 0
     }
   }
   return 1
@@ -237,11 +267,13 @@ proc set_cell_state {inst state} {
 # Gives a cell another master in place. The new master keeps the old
 # one's left edge, centre or right edge where the space that the
 # neighbours leave holds it, and otherwise takes the nearest free space,
-# in its row or up to two rows above or below, within 8 um of it. Returns 0, with nothing changed, where no such place keeps
-# every signal pin inside a Metal1 guide of its net.
+# in its row or up to two rows above or below, within 8 um of it.
+# Returns 0, with nothing changed, where no such place keeps the pins in
+# their guides (pins_in_guides).
 proc resize_cell {inst master} {
   global row_levels row_orient site
   set db_inst [db_instance $inst]
+  note_routed_overlap $db_inst
   set width [[[ord::get_db] findMaster $master] getWidth]
   set before [cell_state $inst]
   lassign $before old_master x y orient
