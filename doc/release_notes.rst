@@ -9,13 +9,14 @@ Nefta-PCU release notes
 1 Release 1.0
 =============
 
-Release 1.0 of nefta_pcu is the routed block of run P: RTL of commit
-828609a and flow of commit 7078b1a, built by ``make signoff`` in a fresh
+Release 1.0 of nefta_pcu is the routed block of run Q: RTL of commit
+828609a and flow of commit 03a214b, built by ``make signoff`` in a fresh
 clone and written out by ``make views``. It is not signed off: the
 sign-off run ends with the misses of section 3, each in signoff/pending,
-and the release run ends FAIL on them. A first candidate of release 1.0,
-run O (flow of commit e4f4bb2), was recorded at commit 15dcaf8 without one
-``make signoff``; run P replaces it.
+and the release run ends FAIL on them. Two earlier candidates of release
+1.0 were recorded and are replaced: run O (flow of commit e4f4bb2, commit
+15dcaf8), made without one ``make signoff``, and run P (flow of commit
+7078b1a, commit 9200b34).
 
 The release holds the items listed below.
 
@@ -27,22 +28,24 @@ Integration notes    doc/integration.rst
 Review findings      doc/design_review.rst (R1 to R11, S1 to S3, F1 to F8)
 Hand-off views       make views: GDS, LEF, netlist and power netlist, Liberty
                      and SPEF at the slow and the fast corner, SDC per mode
-Stage table          runs/stage_table_routed.txt (run P), with the clones
+Stage table          runs/stage_table_routed.txt (run Q), with the clones
                      before and after in runs/stage_table_clones.txt (run O)
 Run records          runs/README.rst and the records it lists
 ==================== ===========================================================
 
-2 Changes since run O
+2 Changes since run P
 =====================
 
-* The routed ECO, the final stage, the clock report, the routed stage
-  table and the SPEF views read the parasitics that the sign-off reads:
-  the technology LEF's cut resistances, and the capacitance scaled by 1.12
-  at the slow corner and 0.88 at the fast one. The flow and the sign-off
-  now read the same slack (runs/routing.rst, section 6.1).
-* The routed ECO sizes cells on the extracted parasitics of its first full
-  reroute, judging each move by the timer (flow/lib/eco_sizing.tcl), and
-  routes the sized block again from a full global route.
+* The routed ECO is split in two stages. Stage 8_1_eco repairs on the
+  extracted routes, repairs once more on placement estimates (its repair
+  buffers had been sized with no wire on their nets) and routes the block
+  again in full. Stage 8_2_eco runs in a session without a global route,
+  where each detailed route after a change routes only what changed: it
+  adds antenna diodes where the detailed wires break a ratio and sizes
+  cells in place, keeping their pins inside their nets' guides
+  (runs/routing.rst, section 7).
+* Antennas, the SRAM input slews and the clock-pin slew, open in run P,
+  are met; setup at the slow corner went from -0.092 ns to -0.074 ns.
 
 3 Open items
 ============
@@ -53,31 +56,27 @@ listed below.
 ==================== ===========================================================
 Item                 Figure and cause
 ==================== ===========================================================
-Setup, slow corner   -0.092 ns on 8 endpoints: lane 0's K1 blue and G1 red, whose
-                     capture clocks arrive up to 0.21 ns before their launch
+Setup, slow corner   -0.074 ns on 7 endpoints: lane 0's K1 blue and G1 red, whose
+                     capture clocks arrive 0.21 to 0.26 ns before their launch
                      clocks
-SRAM pin slew        two pins of lane 0's blue regamma SRAM, worst 0.814 ns
-                     against 0.595 ns, after the ECO's final full reroute
-Clock-pin slew       167.3 ps at typical on two registers of the beat-pipe head
-                     leaf (limit 150 ps), after the same reroute
-Antennas             46 nets; the ECO repairs antennas on its global routes only
-pclk skew            0.522 ns against the 300 ps budget (own clock report)
+SRAM output load     A_DOUT[9] of lane 1's red regamma SRAM, 64.08 fF against
+                     64 fF at the slow corner: its capture flop lies about
+                     240 um from the pin; the ECO read it under the limit on
+                     its own extraction
+pclk skew            0.520 ns against the 300 ps budget (own clock report)
 ==================== ===========================================================
 
 4 Extra DRC rules
 =================
 
-The kit's extra DRC rules ran on run O's GDS to the end: 862 rules, no
-marker, 2 h 10 min (runs/release.rst, section 3). They were not run on run
-P's GDS.
+The kit's extra DRC rules ran on the GDS of runs O and P to the end: 862
+rules, no marker, about two hours each (runs/release.rst, section 3). On
+run Q's GDS they were started and had not finished.
 
 5 Not run
 =========
 
-* The kit's extra DRC rules on run P's GDS.
-* An ECO round whose route touches only the changed nets: the detailed
-  router routed every net again in each attempt (runs/routing.rst,
-  section 6.3).
+* The kit's extra DRC rules on run Q's GDS to the end.
 * A routed run of the clone variant: its global-route repair stopped with
   GRT-0228, so its stage table is taken at the tree stage.
 * A typical-corner Liberty model, a shift-mode Liberty model and a

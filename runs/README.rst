@@ -49,6 +49,9 @@ O   828609a    frozen outline, zone       GDS            -0.316   -4.12  +0.03 0
 P   828609a    ECO at the sign-off        GDS            -0.092   -0.47  +0.04 0        0   0.926    routing,
                corners, sizing on                                                                    release
                extracted parasitics
+Q   828609a    ECO in two stages: sizing  GDS            -0.074   -0.29  +0.04 0        0   0.926    routing,
+               in place, incremental                                                                 release
+               routes, antenna rounds
 === ========== ========================== ============== ======== ====== ===== ======== === ======== ==============
 
 2 Records
@@ -62,11 +65,11 @@ P   828609a    ECO at the sign-off        GDS            -0.092   -0.47  +0.04 0
   changes that followed, with the stage table of the last run.
 * clock_tree.rst: the clock tree trials on the run J placement and the
   settings taken from them.
-* routing.rst: runs K, L, M, N, O and P from the clock tree to GDS, their
-  sign-off runs and own checks, and the fixes between them.
+* routing.rst: runs K, L, M, N, O, P and Q from the clock tree to GDS,
+  their sign-off runs and own checks, and the fixes between them.
 * zone_memory.rst: the zone memory's place, trial T0 against run O.
 * release.rst: the views, the release run and the extra DRC rules of
-  release 1.0 (run P), with the earlier candidate of run O.
+  release 1.0 (run Q), with the earlier candidates of runs O and P.
 
 Run K's hold figure is at the slow corner, where its beat-pipe clock arrived
 late; its overflow is that of the second global route (the first overflowed
@@ -74,10 +77,11 @@ on 25 edges). Area is standard cells without fill. Run L's flow is that of
 commit 31183d3 and run N's that of commit 3dee491; runs/routed.png comes
 from run N. Trial T0 stopped when the incremental route after its
 global-route repair ended in congestion. Run O's flow is that of commit
-e4f4bb2; runs/layout_O.png and runs/stage_table_clones.txt come from run
-O.
+e4f4bb2; runs/stage_table_clones.txt comes from run O.
 
 Run P is ``make signoff`` in a fresh clone with the flow of commit 7078b1a
-(runs/routing.rst, section 6); runs/layout_P.png and
-runs/stage_table_routed.txt come from run P, runs/signoff.csv holds its
-recorded sign-off figures, and runs/layout_O.png stays as run O's picture.
+(runs/routing.rst, section 6); runs/layout_P.png comes from run P. Run Q is
+``make signoff`` in a fresh clone with the flow of commit 03a214b
+(runs/routing.rst, section 7); runs/layout_Q.png and
+runs/stage_table_routed.txt come from run Q, and runs/signoff.csv holds its
+recorded sign-off figures.

@@ -3,21 +3,21 @@
 .. ================================================================
 
 =================================
-Run record: release 1.0 (run P)
+Run record: release 1.0 (run Q)
 =================================
 
 1 Database and views
 ====================
 
-Release 1.0 is the routed database of run P, made by ``make signoff`` in a
-fresh clone with the flow of commit 7078b1a (runs/routing.rst, section 6).
-Its GDS has the sha256 prefix f45266fc8e8e8bc0. ``make views`` then wrote
-the views into build/views with 4 threads for its OpenROAD sessions (its
-own VIEW_OPENROAD setting, which the stage stamps do not hold); the
-manifest names commit 7078b1a. The read-back of ``make check-views`` was
-run as its six commands by hand, because a make call in that folder would
-have rerun stages 2 to 7 after the picture mishap (README, Status). It
-printed:
+Release 1.0 is the routed database of run Q, made by ``make signoff`` in a
+fresh clone with the flow of commit 03a214b (runs/routing.rst, section 7).
+Its GDS has the sha256 prefix 24c03d6c145d7810. ``make views`` then wrote
+the views into build/views of the same clone, with 3 threads for its
+OpenROAD sessions (its own VIEW_OPENROAD setting, which the stage stamps do
+not hold), and ``make check-views`` and ``make check-views-fault`` ran
+there after it with 2 threads; each rebuilt the views from the same
+database first, and the manifest names commit d502be0, whose flow is that
+of commit 03a214b. ``make check-views`` printed:
 
 .. code-block:: text
 
@@ -25,80 +25,92 @@ printed:
    block: 557 signal pins at the outline, shapes by layer: Metal2 201 Metal4 200 Metal3 156
    block: nefta_pcu_slow.lib, 559 pins, 559 as in nefta_pcu.lef
    slow func: nefta_pcu_slow.spef annotates every driver with a load, 404 drivers without load
-   slow func: nefta_pcu_func.sdc read, setup WNS -0.092 ns, hold WNS 0.135 ns
-   fast func: nefta_pcu_func.sdc read, setup WNS 2.414 ns, hold WNS 0.044 ns
-   read_views slow func: pass
+   slow func: nefta_pcu_func.sdc read, setup WNS -0.074 ns, hold WNS 0.106 ns
+   fast func: nefta_pcu_func.sdc read, setup WNS 2.429 ns, hold WNS 0.038 ns
+   slow shift: nefta_pcu_shift.sdc read, setup WNS 4.834 ns, hold WNS 0.106 ns
+   read_views: nefta_pcu_power.v, 71001 instances, each on VDD (VDD,VDD!,VDDARRAY!) and VSS (VSS,VSS!)
 
-The SPEF views now carry each corner's capacitance scale, so the read-back
-gives the sign-off's slow setup (-0.092 ns) and fast hold (+0.044 ns);
-run O's views, nominal at both corners, read -0.058 ns where the sign-off
-read -0.316 ns. The commands of ``make check-views-fault`` were run by hand
-in the same way on run P's views: the read-back failed on the LEF without
-pix_out_valid, the slow SPEF without its first net, the SDC naming
-pix_out_rdy and the power netlist with one cell off VDD, as it must.
+The read-back gives the sign-off's slow setup (-0.074 ns) and fast hold
+(+0.038 ns). ``make check-views-fault`` ended
+without error: the read-back failed on the LEF without pix_out_valid, the
+slow SPEF without its first net, the SDC naming pix_out_rdy and the power
+netlist with one cell off VDD, as it must.
 
 2 Release run
 =============
 
-The sign-off command was run three times on run P's database. ``make
-signoff`` ran it plainly (runs/routing.rst, section 6.5). A second run with
-``--record`` wrote runs/signoff.csv from run P's figures; it ended
-SIGNOFF FAIL on clocks and electrical, because signoff/pending still held
-run O's rows in that clone. After signoff/pending was given run P's rows,
-``signoff run signoff/nefta_pcu.toml --release`` on the release database
-gave:
+The sign-off command ran three times on run Q's database. ``make signoff``
+ran it plainly (runs/routing.rst, section 7.5). After signoff/pending was
+given run Q's rows, a run with ``--record`` wrote runs/signoff.csv from run
+Q's figures and ended:
 
 .. code-block:: text
 
-   SIGNOFF FAIL nefta_pcu (not signed off): 26 passed; failed: antenna, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF OPEN nefta_pcu (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+``signoff run signoff/nefta_pcu.toml --release`` on the release database,
+with the same rows, then gave:
+
+.. code-block:: text
+
+   SIGNOFF FAIL nefta_pcu (not signed off): 28 passed; failed: slack, electrical; not applicable: frozen, rebuilt, levels, faults
 
 The items that it leaves open are listed below.
 
 =========== ================================================================
 Check       Item
 =========== ================================================================
-antenna     46 nets over, worst cumulative ratio 1059.7 on Metal4 at
-            u_frame_bus.stage2_q[8]/D; 365.8 at the zone memory's A_DIN[7]
-slack       setup at the slow corner, -0.092 ns, 8 of 9,032 endpoints,
-            TNS -0.47 ns (lane 0's K1 blue and G1 red)
-clocks      clock-pin slew at typical, 167.3 ps on 2 of 4,316 pins
-            (pix_out_hsync), in both modes
-electrical  slew of lane 0's blue regamma SRAM at the slow corner:
-            A_DIN[18] 0.814 ns and A_MEN 0.602 ns (limit 0.595 ns), in
-            both modes
+slack       setup at the slow corner, -0.074 ns, 7 of 9,032 endpoints,
+            TNS -0.29 ns (lane 0's K1 blue and G1 red)
+electrical  capacitance of A_DOUT[9] of lane 1's red regamma SRAM at the
+            slow corner, 64.08 fF (limit 64 fF), in both modes
 =========== ================================================================
 
-The record check passed against the figures just recorded. A plain run of
-the sign-off command on the same database, with the same pending rows,
-then ended:
-
-.. code-block:: text
-
-   SIGNOFF OPEN nefta_pcu (not signed off): 26 passed; open: antenna, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+The record check passed against the figures just recorded. The own clock
+report, which is no part of the sign-off command, misses the pclk skew
+budget (0.520 ns against 0.300 ns) and stands in signoff/pending.
 
 3 Extra DRC rules
 =================
 
 ``make drc-extra`` (signoff/nefta_pcu_drc_extra.toml, the same deck with
-the extra rules on) first ran beside run O's sign-off run and was stopped
-unfinished. It was run again on run O's GDS (sha256 prefix
-a27df5d19424afc2), as ``signoff run signoff/nefta_pcu_drc_extra.toml
---only drc -j 4``, and finished after 7,823 s (2 h 10 min, two of its
-parts on one core each for most of it). It ran 862 KLayout rules and found
-no marker; the SRAMs are black boxes and density is not checked, as its
-notes say. Excerpt: runs/drc_extra_O.txt.
+the extra rules on) was run by hand as ``signoff run
+signoff/nefta_pcu_drc_extra.toml --only drc -j 4`` with an output folder of
+its own, on the GDS of three runs:
+
+======= ==================== ======== ======= ==========================
+Run     GDS sha256 prefix    Rules    Markers Time
+======= ==================== ======== ======= ==========================
+O       a27df5d19424afc2     862      0       7,823 s (runs/drc_extra_O.txt)
+P       f45266fc8e8e8bc0     862      0       7,085 s (runs/drc_extra_P.txt)
+Q       24c03d6c145d7810     -        -       started beside the release runs, not finished
+======= ==================== ======== ======= ==========================
+
+The SRAMs are black boxes and density is not checked, as the notes of
+each run say:
 
 .. code-block:: text
 
-   PASS  drc          3 of 3 items passed, 7823 s
-           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
-           note: density was not checked
+   note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+   note: density was not checked
 
-The extra rules were not run on run P's GDS: they take over two hours,
-and run P's GDS came too late in the session for them.
+4 Earlier candidates: runs P and O
+==================================
 
-4 Earlier candidate: run O
-==========================
+Release 1.0 was recorded from run P (flow of commit 7078b1a, commit
+9200b34) before run Q replaced it. Its views read back with slow setup
+-0.092 ns and fast hold +0.044 ns, and its release run gave:
+
+.. code-block:: text
+
+   SIGNOFF FAIL nefta_pcu (not signed off): 26 passed; failed: antenna, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+
+with 46 antenna nets, -0.092 ns of setup at the slow corner on 8
+endpoints, a clock-pin slew of 167.3 ps at typical on two pins, and two
+SRAM input slews over their limit. A make call for its layout picture with
+its own OPENROAD setting reran stages 2 to 6 in its folder afterwards (the
+stage stamp holds the command); the sign-off inputs had been written
+before and were not touched.
 
 Release 1.0 was first recorded from run O (flow of commit e4f4bb2), whose
 targets were run by hand in its flow folder rather than by one ``make
