@@ -99,6 +99,13 @@ proc neighbour_masters {master_name} {
 # - with pins held wholly inside their guides the route was clean, but
 #   fewer cells could be sized (-0.090 ns); on that database the rule
 #   above sized 19 more cells, and the route ended clean at -0.076 ns.
+# A smaller clock leaf buffer has its pins where the large one had none of
+# its nets' guides, so no leaf could be sized by that rule. Clock leaves
+# may therefore leave their guides by up to 12 um, and get new guides
+# joining each such pin to its net's nearest Metal1 guide (patch_guides).
+# On run Q's final database five leaves went from sg13g2_buf_16 to
+# sg13g2_buf_4, six pins got guides, the route began with 3 violations
+# and ended clean, and the slow setup went from -0.074 ns to -0.031 ns.
 
 # Standard cells of each row, by the row's lower edge, sorted by their
 # left edges; the row segments that the SRAM halos leave, and each row's
@@ -212,21 +219,95 @@ proc note_routed_overlap {db_inst} {
   }
 }
 
-# Each signal pin must keep half its area inside its Metal1 guides, or as
-# much as it had there as routed
-proc pins_in_guides {db_inst} {
+# A pin keeps half its area inside its Metal1 guides, or as much as it had
+# there as routed
+proc pin_in_guides {db_inst iterm} {
   global routed_overlap
+  set pin [$iterm getBBox]
+  set area [expr {double([$pin dx]) * [$pin dy]}]
+  set before [dict get $routed_overlap [$db_inst getName]/[[$iterm getMTerm] getName]]
+  set now [guide_overlap $iterm]
+  expr {$now > 0 && $now >= min($before, 0.5 * $area)}
+}
+
+# Nearest Metal1 guide of a pin's net to the pin's centre, as its box and
+# distance, or an empty list
+proc nearest_metal1_guide {iterm} {
+  set pin [$iterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set best {}
+  foreach guide [[$iterm getNet] getGuides] {
+    if {[[$guide getLayer] getName] ne "Metal1"} continue
+    set box [$guide getBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {![llength $best] || $distance < [lindex $best 1]} {
+      set best [list $box $distance]
+    }
+  }
+  return $best
+}
+
+# With guide_patching on (clock leaves only), a pin that leaves its guides
+# is allowed where a Metal1 guide of its net lies within guide_reach of
+# it; patch_guides then joins it to that guide
+set guide_patching 0
+set guide_reach 12000
+proc pins_in_guides {db_inst} {
+  global guide_patching guide_reach
   foreach iterm [signal_iterms $db_inst] {
-    set pin [$iterm getBBox]
-    set area [expr {double([$pin dx]) * [$pin dy]}]
-    set key [$db_inst getName]/[[$iterm getMTerm] getName]
-    set before [dict get $routed_overlap $key]
-    set now [guide_overlap $iterm]
-    if {$now <= 0 || $now < min($before, 0.5 * $area)} {
+    if {[pin_in_guides $db_inst $iterm]} continue
+    if {!$guide_patching} {
+      return 0
+    }
+    set nearest [nearest_metal1_guide $iterm]
+    if {![llength $nearest] || [lindex $nearest 1] > $guide_reach} {
       return 0
     }
   }
   return 1
+}
+
+# Guides for each pin of a changed cell that left its guides: Metal1 over
+# the pin's gcell, and Metal2 and Metal3 over the box that holds that
+# gcell and the nearest Metal1 guide of the net. Returns the number of
+# pins given guides.
+proc patch_guides {db_inst} {
+  set tech [ord::get_db_tech]
+  set metal1 [$tech findLayer Metal1]
+  set metal2 [$tech findLayer Metal2]
+  set metal3 [$tech findLayer Metal3]
+  set grid [[ord::get_db_block] getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set added 0
+  foreach iterm [signal_iterms $db_inst] {
+    if {[pin_in_guides $db_inst $iterm]} continue
+    set nearest [nearest_metal1_guide $iterm]
+    if {![llength $nearest]} {
+      error "no Metal1 guide on [[$iterm getNet] getName]"
+    }
+    set box [lindex $nearest 0]
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set column [expr {[lsearch -bisect -integer $xs $x]}]
+    set row [expr {[lsearch -bisect -integer $ys $y]}]
+    set x0 [lindex $xs $column]
+    set y0 [lindex $ys $row]
+    set x1 [expr {$column + 1 < [llength $xs] ? [lindex $xs [expr {$column + 1}]] : [[[ord::get_db_block] getDieArea] xMax]}]
+    set y1 [expr {$row + 1 < [llength $ys] ? [lindex $ys [expr {$row + 1}]] : [[[ord::get_db_block] getDieArea] yMax]}]
+    set span [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    set net [$iterm getNet]
+    odb::dbGuide_create $net $metal1 $metal2 [odb::new_Rect $x0 $y0 $x1 $y1] 0
+    odb::dbGuide_create $net $metal2 $metal3 [odb::new_Rect {*}$span] 0
+    odb::dbGuide_create $net $metal3 $metal3 [odb::new_Rect {*}$span] 0
+    puts [format "ECO guides added on %s for %s/%s, %.3f um from its nearest Metal1 guide" \
+      [$net getName] [$db_inst getName] [[$iterm getMTerm] getName] [expr {[lindex $nearest 1] / 1000.0}]]
+    incr added
+  }
+  return $added
 }
 
 # Master, lower-left corner and orientation of a cell
@@ -527,6 +608,8 @@ proc clock_pin {inst} {
 # worse, keeps hold at the fast corner at 10 ps or more (or no worse than
 # before) and adds no slew or capacitance violation.
 proc size_clock_leaves {corner margin file} {
+  global guide_patching
+  set guide_patching 1
   set moved {}
   set before [timing_figures $corner]
   puts [format "ECO clock leaves start: WNS %.3f TNS %.3f hold WNS %.3f electrical %d" {*}$before]
@@ -578,5 +661,6 @@ proc size_clock_leaves {corner margin file} {
       }
     }
   }
+  set guide_patching 0
   return [dict keys $moved]
 }

@@ -73,6 +73,11 @@ proc sizing_round {name} {
   set changed [changed_cells $placed]
   set count [dict size $changed]
   puts "ECO $name cells resized: $count"
+  set patched 0
+  dict for {cell_name inst} $changed {
+    incr patched [patch_guides $inst]
+  }
+  puts "ECO $name pins given guides: $patched"
 
   # Wires of the nets on the changed cells go: left in place, their old
   # pin vias shorted the new pins and the router stopped at 232 Metal1
