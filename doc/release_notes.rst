@@ -73,7 +73,16 @@ The kit's extra DRC rules ran on the GDS of runs O and P to the end: 862
 rules, no marker, about two hours each (runs/release.rst, section 3). On
 run Q's GDS they were started and had not finished.
 
-5 Not run
+5 After the release
+===================
+
+The flow at commit 8246100 also sizes clock leaf buffers in the routed ECO
+and gives their moved pins new guides. Its ``make signoff`` (run R) read
+-0.006 ns of setup at the slow corner on one endpoint, with the other
+figures as in run Q (runs/routing.rst, section 8). Run R is not part of
+release 1.0: its extra DRC rules and views were not run.
+
+6 Not run
 =========
 
 * The kit's extra DRC rules on run Q's GDS to the end.

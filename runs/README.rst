@@ -52,6 +52,8 @@ P   828609a    ECO at the sign-off        GDS            -0.092   -0.47  +0.04 0
 Q   828609a    ECO in two stages: sizing  GDS            -0.074   -0.29  +0.04 0        0   0.926    routing,
                in place, incremental                                                                 release
                routes, antenna rounds
+R   828609a    clock leaves sized in      GDS            -0.006   -0.006 +0.04 0        0   0.926    routing
+               place with new guides
 === ========== ========================== ============== ======== ====== ===== ======== === ======== ==============
 
 2 Records
@@ -65,7 +67,7 @@ Q   828609a    ECO in two stages: sizing  GDS            -0.074   -0.29  +0.04 0
   changes that followed, with the stage table of the last run.
 * clock_tree.rst: the clock tree trials on the run J placement and the
   settings taken from them.
-* routing.rst: runs K, L, M, N, O, P and Q from the clock tree to GDS,
+* routing.rst: runs K, L, M, N, O, P, Q and R from the clock tree to GDS,
   their sign-off runs and own checks, and the fixes between them.
 * zone_memory.rst: the zone memory's place, trial T0 against run O.
 * release.rst: the views, the release run and the extra DRC rules of
@@ -84,4 +86,6 @@ Run P is ``make signoff`` in a fresh clone with the flow of commit 7078b1a
 ``make signoff`` in a fresh clone with the flow of commit 03a214b
 (runs/routing.rst, section 7); runs/layout_Q.png and
 runs/stage_table_routed.txt come from run Q, and runs/signoff.csv holds its
-recorded sign-off figures.
+recorded sign-off figures. Run R is ``make signoff`` in run Q's clone with
+the flow of commit 8246100 (runs/routing.rst, section 8); it is not the
+release.

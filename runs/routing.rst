@@ -670,3 +670,76 @@ table
 
 Run Q is the better database on every figure but the capacitance pin and
 0.006 ns of fast hold, and release 1.0 is run Q (runs/release.rst).
+
+8 Run R: clock leaves sized in place with new guides
+====================================================
+
+Run Q's second ECO stage made no clock-leaf move: a smaller leaf buffer
+has its pins where the large one had none of its nets' guides. A test on
+run Q's final database let the five leaf buffers that the timer chose
+(sg13g2_buf_16 to sg13g2_buf_4, each at the capture registers of failing
+paths) leave their guides, and gave each moved pin a Metal1 guide over its
+gcell and Metal2 and Metal3 guides over the box that joins that gcell to
+the net's nearest Metal1 guide (5 to 10 um away):
+
+.. code-block:: text
+
+   ECO clock leaf clkbuf_4_7__f_u_lane0.u_knee_b.clk_stage sg13g2_buf_16 -> sg13g2_buf_4: WNS -0.055 TNS -0.256
+   ...
+   EXP cells changed: 5 nets: 10 pins patched: 6
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 0.
+   slow  setup WNS   -0.031 ns  TNS     -0.059 ns      (extracted after the route)
+
+The second stage now does this for clock leaves, within 12 um of a guide
+(flow/lib/eco_sizing.tcl, commit 8246100). Run R is ``make signoff`` in
+the clone of run Q at that commit: stages 1 to 8_1_eco were up to date,
+and 8_2_eco (1,223 s), the final stage and the checks ran again. Its
+second stage gave:
+
+.. code-block:: text
+
+   8_2_eco.round1       slow  setup WNS   -0.141 ns  TNS     -0.498 ns
+   round 1 sizing       ECO sizing round 3: 3 cells resized, WNS -0.081 TNS -0.251
+                        five leaves sg13g2_buf_16 -> sg13g2_buf_4, WNS -0.038 TNS -0.057
+                        ECO 8_2_eco.round1 pins given guides: 6; nets to route again: 110
+   round 1 route        DRT-0199 107, 7, 4, 0; ANT-0002 Found 0 net violations
+   8_2_eco.round2       slow  setup WNS   -0.035 ns  TNS     -0.066 ns
+   round 2 sizing       clkbuf_4_7__f_u_lane0.u_knee_b.clk_stage sg13g2_buf_4 -> sg13g2_buf_1: WNS -0.026
+                        clkbuf_4_6__f_u_lane0.u_knee_b.clk_stage sg13g2_buf_16 -> sg13g2_buf_4: WNS -0.006 TNS -0.006
+   round 2 route        DRT-0199 3, 0; ANT-0002 Found 0 net violations
+   8_2_eco.round3       slow  setup WNS   -0.006 ns  TNS     -0.006 ns; no move gains, stage ends
+
+``make signoff`` of run R, with run Q's pending rows, gave:
+
+.. code-block:: text
+
+   own check clock-report: FAIL, log in build/signoff/own/clock-report.log
+   SIGNOFF OPEN nefta_pcu (not signed off): 28 passed; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults
+
+   fail setup/func/slow_1p08V_125C: -0.006295 ns (at least 0), u_lane0.compensated_b[1]/Q to u_lane0.u_knee_b.sum_q[18]/D; 1 of 9032 endpoints miss, by 0.006295 ns in all
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_lane1.u_regamma_r.u_sram.g_256x32.u_macro/A_DOUT[9] 64.08 fF (at most 64)
+
+========================== ================== ==================
+Figure                     Run Q              Run R
+========================== ================== ==================
+Setup, slow corner         -0.074 ns (7)      -0.006 ns (1)
+Setup TNS, slow corner     -0.29 ns           -0.006 ns
+Setup, typical / fast      +1.744 / +2.429 ns +1.744 / +2.429 ns
+Hold, fast / typ / slow    +0.038 / +0.072 /  +0.038 / +0.072 /
+                           +0.106 ns          +0.106 ns
+Clock-pin slew, typical    135.2 ps           135.2 ps
+pclk register skew, slow   0.520 ns           0.520 ns
+Capacitance pins over      1, 64.08 fF        1, 64.08 fF
+Antenna nets over          0                  0
+Power                      30.16 mW           30.14 mW
+Lane 0 G1 / K1, stage      -0.055 / -0.074 ns +0.001 / -0.006 ns
+table
+========================== ================== ==================
+
+The clock-leaf moves delayed the capture edges of lane 0's knee and gain
+registers without moving the earliest or latest register arrival, so the
+skew of the clock report stayed 0.520 ns. Run R is not release 1.0: the
+kit's extra DRC rules have not been run on its GDS (they take two hours),
+and its views were not written. Its last setup miss, 6 ps on one endpoint,
+and the SRAM output pin remain.

@@ -88,6 +88,15 @@ SIGNOFF FAIL on slack and electrical (28 passed; runs/release.rst). These
 follow-up runs were the sign-off command alone, not a second `make
 signoff`.
 
+The flow at the head of the repository is that of commit 8246100, whose
+routed ECO also sizes clock leaf buffers in place and gives their moved
+pins new guides. `make signoff` with it, in run Q's clone (stages up to
+8_1_eco unchanged), is run R: slow setup -0.006 ns on one endpoint (TNS
+-0.006 ns), every other figure as in run Q, SIGNOFF OPEN with 28 checks
+passed and slack and electrical open (runs/routing.rst, section 8). Run R
+is not the release: the extra DRC rules were not run on its GDS and its
+views were not written.
+
 Closed:
 
 - the specification, the interface specification, the design review table (with the review of the upright zone memory, F1 to F8), the integration notes and the release notes (doc/);
@@ -103,7 +112,7 @@ Closed:
 
 Open, each with its row in signoff/pending:
 
-- setup at the slow corner, -0.074 ns on 7 endpoints: lane 0's K1 blue and G1 red, 34 to 40 logic levels whose capture clocks arrive 0.21 to 0.26 ns before their launch clocks; three routed ECOs are recorded (runs/routing.rst, sections 5 to 7: run O -0.316 ns, run P -0.092 ns, run Q -0.074 ns);
+- setup at the slow corner, -0.074 ns on 7 endpoints in release 1.0 (run Q): lane 0's K1 blue and G1 red, 34 to 40 logic levels whose capture clocks arrive 0.21 to 0.26 ns before their launch clocks; four routed ECOs are recorded (runs/routing.rst, sections 5 to 8: run O -0.316 ns, run P -0.092 ns, run Q -0.074 ns, run R -0.006 ns on one endpoint with the flow at the head);
 - one pin of lane 1's red regamma SRAM over its capacitance limit at the slow corner (A_DOUT[9], 64.08 fF against 64 fF): its one load, the capture flop entry_q[9], lies about 240 um from the pin; the ECO's second stage read the net under the limit on its own extraction, and only a buffer beside the macro, or the flop placed nearer, lowers it;
 - pclk register skew 0.520 ns against the 300 ps budget; three attempts are recorded in runs/clock_tree.rst.
 
@@ -112,12 +121,11 @@ release over 10,000 cells does; `make drc-extra` ran them by hand on the
 GDS of run O, of run P and of run Q (runs/release.rst). Flat timing across
 a hierarchy does not apply, because the block is a single level.
 
-Not done: a clock tree that meets the skew budget; moves of clock leaf
-buffers in the routed ECO (run P's sizing moved four leaf buffers one size
-down, each a later capture edge; sized in place, no smaller leaf buffer kept
-its pins inside its nets' guides); a load or buffer fix for the SRAM output pin
-in the ECO; buffer removal on the failing paths, whose merged nets would
-need new guides.
+Not done: a clock tree that meets the skew budget; a buffer beside the
+SRAM output pin, or its capture flop placed nearer, in the flow; buffer
+removal on the failing paths, whose merged nets would need new guides;
+the extra DRC rules and the views on run R's database, which would make it
+the next release.
 
 ## Using the repository
 
@@ -138,7 +146,7 @@ the IR feed points against the floorplan, the routed scan shift, the
 four-state run, the routed stage table, the clock report (skew, insertion
 delay, port registers and clock-pin slew for each clock, mode and corner),
 the outline and utilization, and the TopMetal2 check. It takes about two
-hours at 8 threads (run Q: 75 minutes to the detailed route, 14 and 16
+hours at 8 threads (run Q: 64 minutes to the detailed route, 14 and 16
 minutes for the two ECO stages, 20 for the checks). A failing own check must stand in signoff/pending under
 its target's name.
 
