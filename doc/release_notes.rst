@@ -69,9 +69,9 @@ pclk skew            0.520 ns against the 300 ps budget (own clock report)
 4 Extra DRC rules
 =================
 
-The kit's extra DRC rules ran on the GDS of runs O and P to the end: 862
-rules, no marker, about two hours each (runs/release.rst, section 3). On
-run Q's GDS they were started and had not finished.
+The kit's extra DRC rules ran to the end on run Q's GDS: 862 rules, no
+marker, 7,015 s (runs/release.rst, section 3), as they did on the GDS of
+runs O and P.
 
 5 After the release
 ===================
@@ -85,7 +85,7 @@ release 1.0: its extra DRC rules and views were not run.
 6 Not run
 =========
 
-* The kit's extra DRC rules on run Q's GDS to the end.
+* The kit's extra DRC rules and the views on run R's database.
 * A routed run of the clone variant: its global-route repair stopped with
   GRT-0228, so its stage table is taken at the tree stage.
 * A typical-corner Liberty model, a shift-mode Liberty model and a

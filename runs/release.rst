@@ -76,14 +76,17 @@ budget (0.520 ns against 0.300 ns) and stands in signoff/pending.
 ``make drc-extra`` (signoff/nefta_pcu_drc_extra.toml, the same deck with
 the extra rules on) was run by hand as ``signoff run
 signoff/nefta_pcu_drc_extra.toml --only drc -j 4`` with an output folder of
-its own, on the GDS of three runs:
+its own, on the GDS of three runs. On run Q it started when run Q's GDS
+had been written; it made its copy of the GDS and compared it with the
+database in its first five minutes, long before run R (runs/routing.rst,
+section 8) wrote that clone's build again:
 
 ======= ==================== ======== ======= ==========================
 Run     GDS sha256 prefix    Rules    Markers Time
 ======= ==================== ======== ======= ==========================
 O       a27df5d19424afc2     862      0       7,823 s (runs/drc_extra_O.txt)
 P       f45266fc8e8e8bc0     862      0       7,085 s (runs/drc_extra_P.txt)
-Q       24c03d6c145d7810     -        -       started beside the release runs, not finished
+Q       24c03d6c145d7810     862      0       7,015 s (runs/drc_extra_Q.txt)
 ======= ==================== ======== ======= ==========================
 
 The SRAMs are black boxes and density is not checked, as the notes of
