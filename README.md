@@ -76,17 +76,17 @@ Run Q is `make signoff` in a fresh clone. Its stages 1 to 8 ran there from
 commit 2d3a16e and came out identical to runs O and P (their inputs are the
 same files at commit 03a214b); the clone was then brought to commit 45dc175
 for stage 8_1_eco and to commit 03a214b for `make signoff`, which ran
-8_1_eco again (one of its scripts had changed in between, and its result
-was the same), 8_2_eco, the final stage and the checks. Its `make signoff` ended SIGNOFF FAIL: the antenna and clock checks failed
-only on run P's pending rows, under which nothing failed any more, and the
-electrical check on run P's slew row and on one new capacitance pin; slack
-was open, and the record check passed. signoff/pending was then given run
-Q's rows, and the sign-off command was run on the same database once with
-`--record`, which wrote runs/signoff.csv and ended SIGNOFF OPEN (27 checks
-passed; slack and electrical open), and once with `--release`, which ended
-SIGNOFF FAIL on slack and electrical (28 passed; runs/release.rst). These
-follow-up runs were the sign-off command alone, not a second `make
-signoff`.
+8_1_eco again (one of its scripts had changed in between, and its result was
+the same), 8_2_eco, the final stage and the checks. Its `make signoff` ended
+SIGNOFF FAIL: the antenna and clock checks failed only on run P's pending
+rows, under which nothing failed any more, and the electrical check on run
+P's slew row and on one new capacitance pin; slack was open, and the record
+check passed. signoff/pending was then given run Q's rows, and the sign-off
+command was run on the same database once with `--record`, which wrote
+runs/signoff.csv and ended SIGNOFF OPEN (27 checks passed; slack and
+electrical open), and once with `--release`, which ended SIGNOFF FAIL on
+slack and electrical (28 passed; runs/release.rst). These follow-up runs
+were the sign-off command alone, not a second `make signoff`.
 
 The flow at the head of the repository is that of commit 8246100, whose
 routed ECO also sizes clock leaf buffers in place and gives their moved
