@@ -550,7 +550,7 @@ rounds and sizing rounds there, and routes each change incrementally.
 -------------------
 
 A resized cell needs new wires at its pins, and the router can reach a pin
-only inside its net's guides. Four tests on the ECO database decided how
+only inside its net's guides. Five tests on the ECO database decided how
 the second stage sizes cells:
 
 ========================================== ============================== ============
@@ -563,21 +563,26 @@ in place, pins overlapping their guides,   stuck at 228 to 232 Metal1     -
 old wires kept                             violations (old pin vias
                                            against new pins), 5 pins not
                                            reached
-in place, pins wholly in their guides,     205, then 0 violations         -0.090 ns
-wires of the changed nets removed
+in place, each pin inside one Metal1       205, then 0 violations         -0.129 ns
+guide, wires of the changed nets removed
+in place, each pin's corners and centre    47, then 0 violations          -0.090 ns
+inside the guides, wires removed
 in place, half of each pin in its guides   32, then 0 violations          -0.076 ns
 (or as much as routed), wires removed
 ========================================== ============================== ============
 
 The slow-setup figures are the second stage's extracted reading after the
-route; the last test ran on the database that the third one left. The
+route. The first three tests ran on a first stage without the repair on
+placement estimates (section 7.3), the fourth on the first stage as it
+now is, and the last on the database that the fourth one left. The
 stage now keeps a resized cell in the free space beside it (fill removed),
 in its row or two rows either side within 8 um, and only where each signal
 pin keeps half its area inside the Metal1 guides of its net or as much as
 it had there (flow/lib/eco_sizing.tcl). The clock-leaf moves of run P (a
-leaf buffer one or two sizes down at a failing path's capture register)
-need the small buffer's pins where the large one had them, which no free
-space gave, so none was made in place.
+leaf buffer one size down at a failing path's capture register) need the
+small buffer's pins where the large one had them, which no free space
+gave, so none was made in place; run R (section 8) makes them with new
+guides.
 
 7.3 Repair buffers sized with no wire
 -------------------------------------
