@@ -475,6 +475,14 @@ proc setup_path_stages {corner margin count file} {
   return $paths
 }
 
+# Worst setup slack or total negative slack lower, hold at the fast corner
+# newly or further below zero, or more slew and capacitance violations
+proc figures_worse {after before} {
+  expr {[lindex $after 0] < [lindex $before 0] || [lindex $after 1] < [lindex $before 1] ||
+        ([lindex $after 2] < 0 && [lindex $after 2] < [lindex $before 2]) ||
+        [lindex $after 3] > [lindex $before 3]}
+}
+
 proc endpoint_slack {pin corner} {
   set worst ""
   foreach path_end [find_timing_paths -to $pin -path_delay max -scenes $corner -group_path_count 1] {
@@ -486,15 +494,21 @@ proc endpoint_slack {pin corner} {
 # Rounds of setup sizing. For each endpoint below the margin, worst first,
 # each cell of its path is tried one and two sizes up and down, and the
 # move that gains the endpoint most is kept if it gains at least 2 ps; up
-# to three moves an endpoint a round. A round that makes the worst setup
-# slack or the total negative slack worse, breaks hold at the fast corner
-# or adds a slew or capacitance violation is undone, and sizing stops there.
+# to three moves an endpoint a round. A move is undone on its own where it
+# makes the worst setup slack or the total negative slack worse, breaks
+# hold at the fast corner or adds a slew or capacitance violation, and its
+# cell is not tried again that round. In run R the rounds were judged only
+# as a whole, and each of the last four was undone because of one move:
+# five moves that gained their own endpoints took the worst slack from
+# -0.006 ns to -0.046 ns.
 proc size_setup {corner margin rounds file} {
   set resized {}
   set before [timing_figures $corner]
   puts [format "ECO sizing start: WNS %.3f TNS %.3f hold WNS %.3f electrical %d" {*}$before]
   for {set round 1} {$round <= $rounds} {incr round} {
     set moves {}
+    set refused {}
+    set current $before
     foreach path [setup_path_stages $corner $margin 400 $file] {
       lassign $path pin stages
       for {set step 0} {$step < 3} {incr step} {
@@ -504,7 +518,7 @@ proc size_setup {corner margin rounds file} {
         set best_slack [expr {$base + 0.002}]
         foreach stage $stages {
           lassign $stage inst cell delay
-          if {[dict exists $moves [get_full_name $inst]]} continue
+          if {[dict exists $moves [get_full_name $inst]] || [dict exists $refused [get_full_name $inst]]} continue
           set state [cell_state $inst]
           foreach size [neighbour_masters $cell] {
             if {![resize_cell $inst $size]} continue
@@ -519,9 +533,17 @@ proc size_setup {corner margin rounds file} {
         if {$best eq ""} break
         lassign $best inst state size
         resize_cell $inst $size
+        set after [timing_figures $corner]
+        if {[figures_worse $after $current]} {
+          set_cell_state $inst $state
+          dict set refused [get_full_name $inst] 1
+          continue
+        }
+        set current $after
         dict set moves [get_full_name $inst] [list $inst $state $size]
       }
     }
+    puts "ECO sizing round $round: [dict size $refused] moves undone singly"
     if {![dict size $moves]} {
       puts "ECO sizing round $round: no move gains"
       break
@@ -529,9 +551,7 @@ proc size_setup {corner margin rounds file} {
     set after [timing_figures $corner]
     puts [format "ECO sizing round %d: %d cells resized, WNS %.3f TNS %.3f hold WNS %.3f electrical %d" \
       $round [dict size $moves] {*}$after]
-    if {[lindex $after 0] < [lindex $before 0] || [lindex $after 1] < [lindex $before 1] ||
-        ([lindex $after 2] < 0 && [lindex $after 2] < [lindex $before 2]) ||
-        [lindex $after 3] > [lindex $before 3]} {
+    if {[figures_worse $after $before]} {
       foreach name [lreverse [dict keys $moves]] {
         set move [dict get $moves $name]
         set_cell_state [lindex $move 0] [lindex $move 1]
@@ -599,14 +619,32 @@ proc clock_pin {inst} {
   return ""
 }
 
+# Clock buffer that drives a clock buffer, or ""
+proc clock_parent {leaf} {
+  if {$leaf eq ""} {
+    return ""
+  }
+  set input [get_pins -quiet $leaf/A]
+  if {$input eq ""} {
+    return ""
+  }
+  set parent [driver_instance $input]
+  if {$parent eq "" || ![string match sg13g2_buf_* [get_name [get_lib_cells -of_objects [get_cells $parent]]]]} {
+    return ""
+  }
+  return $parent
+}
+
 # Clock leaves by the endpoints below the margin. For each such path the
 # buffer that drives the capture register's clock pin is tried one and two
-# sizes down (a later capture edge) and the one that drives the launch
-# register's clock pin one and two sizes up (an earlier launch edge); the
-# better of the two is kept. A move stays
-# if it raises the total negative slack, leaves the worst setup slack no
-# worse, keeps hold at the fast corner at 10 ps or more (or no worse than
-# before) and adds no slew or capacitance violation.
+# sizes down (a later capture edge), and the one that drives the launch
+# register's clock pin one and two sizes up (an earlier launch edge), as
+# is the clock buffer above it. In run R the last failing path's launch
+# register hung below an sg13g2_buf_8 between two levels of sg13g2_buf_16,
+# and its clock came 0.26 ns after the capture register's. The best size
+# of each buffer stays if it raises the total negative slack, leaves the
+# worst setup slack no worse, keeps hold at the fast corner at 10 ps or
+# more (or no worse than before) and adds no slew or capacitance violation.
 proc size_clock_leaves {corner margin file} {
   global guide_patching
   set guide_patching 1
@@ -625,7 +663,12 @@ proc size_clock_leaves {corner margin file} {
     if {$launch ne ""} {
       set launch_clock [clock_pin $launch]
       if {$launch_clock ne ""} {
-        lappend candidates [list [driver_instance $launch_clock] 1]
+        set launch_leaf [driver_instance $launch_clock]
+        lappend candidates [list $launch_leaf 1]
+        set parent [clock_parent $launch_leaf]
+        if {$parent ne ""} {
+          lappend candidates [list $parent 1]
+        }
       }
     }
     foreach candidate $candidates {

@@ -103,6 +103,67 @@ dict for {name net} $slow_nets {
   incr slow_count
 }
 puts "ECO buffers on slow nets: $slow_count"
+
+# SRAM outputs
+# A read register that placement drew far from its SRAM output leaves the
+# pin a long wire. The pin's limit is 64 fF, and run R's final extraction
+# read 61.5 fF of wire on A_DOUT[9] of lane 1's red SRAM, whose register
+# lay 237 um away (about 0.26 fF a micron at the slow corner). Each output
+# whose farthest load lies more than 150 um away therefore gets an
+# sg13g2_buf_4 in front of the pin, just outside the halo, which then
+# drives the long wire. The read path has about 1.5 ns of slack.
+set sram_output_reach 150.0
+set sram_output_master [[ord::get_db] findMaster sg13g2_buf_4]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set sram_output_count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set macro_box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+    set pin [$iterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set reach 0.0
+    foreach load [$net getITerms] {
+      if {$load eq $iterm} continue
+      set box [$load getBBox]
+      set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) +
+                           abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)) / double($dbu)}]
+      set reach [expr {max($reach, $distance)}]
+    }
+    if {$reach <= $sram_output_reach} continue
+    set buffer [odb::dbInst_create $block $sram_output_master eco_sram_out_$sram_output_count]
+    set buffered [odb::dbNet_create $block eco_sram_out_${sram_output_count}_net]
+    foreach load [$net getITerms] {
+      if {$load ne $iterm} {
+        $load disconnect
+        $load connect $buffered
+      }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered
+
+    # Beside the macro edge that holds the pin
+    set halo [expr {round($sram_halo * $dbu)}]
+    set width [$sram_output_master getWidth]
+    set height [$sram_output_master getHeight]
+    set x [expr {$pin_x - $width / 2}]
+    set y [expr {$pin_y - $height / 2}]
+    set edges [list \
+      [list [expr {$pin_y - [$macro_box yMin]}] $x [expr {[$macro_box yMin] - $halo - $height}]] \
+      [list [expr {[$macro_box yMax] - $pin_y}] $x [expr {[$macro_box yMax] + $halo}]] \
+      [list [expr {$pin_x - [$macro_box xMin]}] [expr {[$macro_box xMin] - $halo - $width}] $y] \
+      [list [expr {[$macro_box xMax] - $pin_x}] [expr {[$macro_box xMax] + $halo}] $y]]
+    lassign [lindex [lsort -integer -index 0 $edges] 0] edge_distance x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "ECO buffer on %s/%s, farthest load %.1f um" [$inst getName] [[$iterm getMTerm] getName] $reach]
+    incr sram_output_count
+  }
+}
+puts "ECO buffers on SRAM outputs: $sram_output_count"
 global_connect
 
 # Cells keep their footprint: resizing across footprints moved cells up to
