@@ -42,11 +42,12 @@ R7   high     After hresetn alone a stale queue slot       Flushes clear pointer
               drained into a table.                        synchronizers and hold not-empty low.        reset_sweep
 R8   medium   A full queue held the AHB bus while the      A write to a full queue gets ERROR and       bench run tables
               pixel output was stalled.                    sets a sticky flag.
-R9   high     Zone select and long wires did not fit       Parameters are selected one cycle early      routed stage table of run Q
+R9   high     Zone select and long wires did not fit       Parameters are selected one cycle early      routed stage table of run T
               K1 and G1.                                   into per-colour registers; the gain is       (slow corner, maximum RC):
-                                                           cloned per colour.                           lane 1 meets every stage (G1
-                                                                                                        +0.057, K1 +0.217 ns); lane 0
-                                                                                                        G1 -0.055, K1 -0.074 ns
+                                                           cloned per colour.                           both lanes meet every stage
+                                                                                                        (lane 1 G1 +0.005, K1 +0.157
+                                                                                                        ns; lane 0 G1 +0.012, K1
+                                                                                                        +0.009 ns)
 R10  high     R1 did not fit one cycle with scan flops.    Floor and normalization moved ahead of the   placed timing, routed stage
                                                            P0 register; R1 holds the seed ROM and the   table (runs/): R1 +0.770 and
                                                            first multiply; latency stays 10.            +0.982 ns

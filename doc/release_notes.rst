@@ -6,7 +6,81 @@
 Nefta-PCU release notes
 =========================
 
-1 Release 1.0
+1 Release 1.1
+=============
+
+Release 1.1 of nefta_pcu is the routed block of run T: RTL of commit
+828609a and flow of commit c627db1, built by ``make signoff`` in a fresh
+clone at commit 1b62131 and written out by ``make views``. The sign-off
+command passes on it, in the plain, the record and the release run
+(SIGNOFF PASS). It is not signed off, because the project's own clock
+report misses the pclk skew budget (section 3). Release 1.0 (run Q) is
+replaced; its notes follow in section 6.
+
+The release holds the items listed below.
+
+==================== ===========================================================
+Item                 Content
+==================== ===========================================================
+Specification        doc/specification.rst, doc/interface.rst
+Integration notes    doc/integration.rst
+Review findings      doc/design_review.rst (R1 to R11, S1 to S3, F1 to F8)
+Hand-off views       make views: GDS, LEF, netlist and power netlist, Liberty
+                     and SPEF at the slow and the fast corner, SDC per mode
+Stage table          runs/stage_table_routed.txt (run T), with the clones
+                     before and after in runs/stage_table_clones.txt (run O)
+Run records          runs/README.rst and the records it lists
+==================== ===========================================================
+
+2 Changes since release 1.0
+===========================
+
+* The first ECO stage puts an sg13g2_buf_4 beside each SRAM output whose
+  farthest load lies more than 150 um away (42 outputs), ahead of its full
+  reroute. The worst SRAM output load went from 64.08 fF, over the 64 fF
+  limit, to 34.3 fF.
+* The second ECO stage's setup sizing undoes a move on its own where it
+  harms the worst slack, the total negative slack, hold or an electrical
+  limit, instead of undoing the whole round. Setup at the slow corner went
+  from -0.074 ns (release 1.0) and -0.006 ns (run R) to +0.005 ns.
+* The pins, floorplan, clock tree and RTL are those of release 1.0. The
+  netlist gained the 42 buffers and the sizing of the ECO, and hold at the
+  fast corner went from +0.038 ns to +0.029 ns (runs/routing.rst,
+  sections 9 and 10).
+
+3 Open items
+============
+
+One item stands in signoff/pending, as listed below.
+
+==================== ===========================================================
+Item                 Figure and cause
+==================== ===========================================================
+pclk skew            0.524 ns against the 300 ps budget (own clock report);
+                     the late registers hang two buffer levels below their
+                     clock gates; three attempts in runs/clock_tree.rst
+==================== ===========================================================
+
+4 Extra DRC rules
+=================
+
+The kit's extra DRC rules ran to the end on run S's GDS: 862 rules, no
+marker, 7,017 s (runs/release.rst, section 3). Run T's GDS holds the same
+layout and differs from it only in its date records; the rules were not
+run on that file itself.
+
+5 Not run
+=========
+
+* The kit's extra DRC rules on run T's GDS file (they ran on run S's GDS,
+  the same layout).
+* A routed run of the clone variant: its global-route repair stopped with
+  GRT-0228, so its stage table is taken at the tree stage.
+* A typical-corner Liberty model, a shift-mode Liberty model and a
+  chip-level placement of the LEF.
+* Metal density, current density, capture-mode timing and fault coverage.
+
+6 Release 1.0
 =============
 
 Release 1.0 of nefta_pcu is the routed block of run Q: RTL of commit
@@ -28,13 +102,14 @@ Integration notes    doc/integration.rst
 Review findings      doc/design_review.rst (R1 to R11, S1 to S3, F1 to F8)
 Hand-off views       make views: GDS, LEF, netlist and power netlist, Liberty
                      and SPEF at the slow and the fast corner, SDC per mode
-Stage table          runs/stage_table_routed.txt (run Q), with the clones
-                     before and after in runs/stage_table_clones.txt (run O)
+Stage table          runs/stage_table_routed.txt as of commit 1b22a64 (run Q),
+                     with the clones before and after in
+                     runs/stage_table_clones.txt (run O)
 Run records          runs/README.rst and the records it lists
 ==================== ===========================================================
 
-2 Changes since run P
-=====================
+6.1 Changes since run P
+-----------------------
 
 * The routed ECO is split in two stages. Stage 8_1_eco repairs on the
   extracted routes, repairs once more on placement estimates (its repair
@@ -47,8 +122,8 @@ Run records          runs/README.rst and the records it lists
 * Antennas, the SRAM input slews and the clock-pin slew, open in run P,
   are met; setup at the slow corner went from -0.092 ns to -0.074 ns.
 
-3 Open items
-============
+6.2 Open items of release 1.0
+-----------------------------
 
 Each open item stands in signoff/pending with its figure and cause, as
 listed below.
@@ -66,28 +141,9 @@ SRAM output load     A_DOUT[9] of lane 1's red regamma SRAM, 64.08 fF against
 pclk skew            0.520 ns against the 300 ps budget (own clock report)
 ==================== ===========================================================
 
-4 Extra DRC rules
-=================
+6.3 Extra DRC rules of release 1.0
+----------------------------------
 
 The kit's extra DRC rules ran to the end on run Q's GDS: 862 rules, no
-marker, 7,015 s (runs/release.rst, section 3), as they did on the GDS of
+marker, 7,015 s (runs/release.rst, section 6), as they did on the GDS of
 runs O and P.
-
-5 After the release
-===================
-
-The flow at commit 8246100 also sizes clock leaf buffers in the routed ECO
-and gives their moved pins new guides. Its ``make signoff`` (run R) read
--0.006 ns of setup at the slow corner on one endpoint, with the other
-figures as in run Q (runs/routing.rst, section 8). Run R is not part of
-release 1.0: its extra DRC rules and views were not run.
-
-6 Not run
-=========
-
-* The kit's extra DRC rules and the views on run R's database.
-* A routed run of the clone variant: its global-route repair stopped with
-  GRT-0228, so its stage table is taken at the tree stage.
-* A typical-corner Liberty model, a shift-mode Liberty model and a
-  chip-level placement of the LEF.
-* Metal density, current density, capture-mode timing and fault coverage.

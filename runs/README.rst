@@ -54,6 +54,10 @@ Q   828609a    ECO in two stages: sizing  GDS            -0.074   -0.29  +0.04 0
                routes, antenna rounds
 R   828609a    clock leaves sized in      GDS            -0.006   -0.006 +0.04 0        0   0.926    routing
                place with new guides
+S   828609a    SRAM output buffers,       GDS            +0.005   0.00   +0.03 0        0   0.926    routing
+               setup moves judged singly
+T   828609a    run S from a fresh clone,  GDS            +0.005   0.00   +0.03 0        0   0.926    routing,
+               SIGNOFF PASS                                                                          release
 === ========== ========================== ============== ======== ====== ===== ======== === ======== ==============
 
 2 Records
@@ -67,11 +71,12 @@ R   828609a    clock leaves sized in      GDS            -0.006   -0.006 +0.04 0
   changes that followed, with the stage table of the last run.
 * clock_tree.rst: the clock tree trials on the run J placement and the
   settings taken from them.
-* routing.rst: runs K, L, M, N, O, P, Q and R from the clock tree to GDS,
-  their sign-off runs and own checks, and the fixes between them.
+* routing.rst: runs K, L, M, N, O, P, Q, R, S and T from the clock tree
+  to GDS, their sign-off runs and own checks, and the fixes between them.
 * zone_memory.rst: the zone memory's place, trial T0 against run O.
 * release.rst: the views, the release run and the extra DRC rules of
-  release 1.0 (run Q), with the earlier candidates of runs O and P.
+  release 1.1 (run T) and release 1.0 (run Q), with the earlier candidates
+  of runs O and P.
 
 Run K's hold figure is at the slow corner, where its beat-pipe clock arrived
 late; its overflow is that of the second global route (the first overflowed
@@ -84,8 +89,11 @@ e4f4bb2; runs/stage_table_clones.txt comes from run O.
 Run P is ``make signoff`` in a fresh clone with the flow of commit 7078b1a
 (runs/routing.rst, section 6); runs/layout_P.png comes from run P. Run Q is
 ``make signoff`` in a fresh clone with the flow of commit 03a214b
-(runs/routing.rst, section 7); runs/layout_Q.png and
-runs/stage_table_routed.txt come from run Q, and runs/signoff.csv holds its
-recorded sign-off figures. Run R is ``make signoff`` in run Q's clone with
-the flow of commit 8246100 (runs/routing.rst, section 8); it is not the
-release.
+(runs/routing.rst, section 7); runs/layout_Q.png comes from run Q. Run R
+is ``make signoff`` in run Q's clone with the flow of commit 8246100
+(runs/routing.rst, section 8). Run S is ``make signoff`` with the flow of
+commit c627db1 in a clone that held a copy of run R's build, so that it
+began at the first ECO stage (section 9). Run T is ``make signoff`` in a
+fresh clone at commit 1b62131, whose flow is that of run S, and is release
+1.1 (section 10); runs/layout_T.png and runs/stage_table_routed.txt come
+from run T, and runs/signoff.csv holds its recorded sign-off figures.

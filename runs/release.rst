@@ -1,13 +1,77 @@
 .. ================================================================
-..  release.rst  Release 1.0 of nefta_pcu: views and release checks
+..  release.rst  Releases of nefta_pcu: views and release checks
 .. ================================================================
 
-=================================
-Run record: release 1.0 (run Q)
+==================================================
+Run record: releases 1.1 (run T) and 1.0 (run Q)
+==================================================
+
+1 Release 1.1: database and views
 =================================
 
-1 Database and views
-====================
+Release 1.1 is the routed database of run T, made by ``make signoff`` in a
+fresh clone at commit 1b62131, whose flow is that of commit c627db1
+(runs/routing.rst, section 10). Its GDS has the sha256 prefix
+b397b6c37d33596d. ``make views`` then wrote the views into build/views of
+the same clone, with 3 threads for its OpenROAD sessions (its own
+VIEW_OPENROAD setting), and ``make check-views check-views-fault`` ran
+there after it, rebuilding the views from the same database first. The
+manifest names commit 1b62131. ``make check-views`` printed:
+
+.. code-block:: text
+
+   block: macro nefta_pcu, CLASS BLOCK, 1954.88 x 1312.76 um
+   block: 557 signal pins at the outline, shapes by layer: Metal2 201 Metal4 200 Metal3 156
+   block: nefta_pcu_slow.lib, 559 pins, 559 as in nefta_pcu.lef
+   slow func: nefta_pcu_slow.spef annotates every driver with a load, 404 drivers without load
+   slow func: nefta_pcu_func.sdc read, setup WNS 0.005 ns, hold WNS 0.079 ns
+   fast func: nefta_pcu_func.sdc read, setup WNS 2.450 ns, hold WNS 0.029 ns
+   slow shift: nefta_pcu_shift.sdc read, setup WNS 4.727 ns, hold WNS 0.079 ns
+   read_views: nefta_pcu_power.v, 71030 instances, each on VDD (VDD,VDD!,VDDARRAY!) and VSS (VSS,VSS!)
+
+The read-back gives the sign-off's slow setup (+0.005 ns) and fast hold
+(+0.029 ns). ``make check-views-fault`` ended without error: the read-back
+failed on the LEF without pix_out_valid, the slow SPEF without its first
+net, the SDC naming pix_out_rdy and the power netlist with one cell off
+VDD, as it must.
+
+2 Release 1.1: release run
+==========================
+
+The sign-off command ran three times on run T's database. ``make signoff``
+ran it plainly and ended SIGNOFF PASS with 30 checks passed. A run with
+``--record`` then wrote runs/signoff.csv from run T's figures and ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS nefta_pcu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+``signoff run signoff/nefta_pcu.toml --release`` on the same database,
+started while the record run was still going, compared its figures with
+the file that the record run had written (setup_slack_ns 0.005014,
+recorded as 0.005014) and gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS nefta_pcu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The own clock report, which is no part of the sign-off command, misses the
+pclk skew budget (0.524 ns against 0.300 ns) and stands in
+signoff/pending, so release 1.1 is not signed off.
+
+3 Release 1.1: extra DRC rules
+==============================
+
+The kit's extra DRC rules ran on run S's GDS, started as soon as it was
+written, as ``signoff run signoff/nefta_pcu_drc_extra.toml --only drc -j
+4`` with an output folder of its own: 862 rules, no marker, 7,017 s
+(runs/drc_extra_S.txt). Run T's GDS is that layout. Its database is byte
+for byte run S's, and scripts/gds_digest.py, which hashes a GDS with its
+date records zeroed, gives 0d3ac169cfb20df6 for both files (69900f254d0b066e
+for run Q's). The extra rules were not run on run T's GDS file itself.
+
+4 Release 1.0: database and views
+=================================
 
 Release 1.0 is the routed database of run Q, made by ``make signoff`` in a
 fresh clone with the flow of commit 03a214b (runs/routing.rst, section 7).
@@ -36,8 +100,8 @@ without error: the read-back failed on the LEF without pix_out_valid, the
 slow SPEF without its first net, the SDC naming pix_out_rdy and the power
 netlist with one cell off VDD, as it must.
 
-2 Release run
-=============
+5 Release 1.0: release run
+==========================
 
 The sign-off command ran three times on run Q's database. ``make signoff``
 ran it plainly (runs/routing.rst, section 7.5). After signoff/pending was
@@ -70,8 +134,8 @@ The record check passed against the figures just recorded. The own clock
 report, which is no part of the sign-off command, misses the pclk skew
 budget (0.520 ns against 0.300 ns) and stands in signoff/pending.
 
-3 Extra DRC rules
-=================
+6 Release 1.0: extra DRC rules
+==============================
 
 ``make drc-extra`` (signoff/nefta_pcu_drc_extra.toml, the same deck with
 the extra rules on) was run by hand as ``signoff run
@@ -97,8 +161,8 @@ each run say:
    note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
    note: density was not checked
 
-4 Earlier candidates: runs P and O
-==================================
+7 Earlier candidates of release 1.0: runs P and O
+=================================================
 
 Release 1.0 was recorded from run P (flow of commit 7078b1a, commit
 9200b34) before run Q replaced it. Its views read back with slow setup

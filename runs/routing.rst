@@ -748,3 +748,137 @@ skew of the clock report stayed 0.520 ns. Run R is not release 1.0: the
 kit's extra DRC rules have not been run on its GDS (they take two hours),
 and its views were not written. Its last setup miss, 6 ps on one endpoint,
 and the SRAM output pin remain.
+
+9 Run S: SRAM output buffers and setup moves judged singly
+==========================================================
+
+Run R left two misses. The capture register of A_DOUT[9] of lane 1's red
+regamma SRAM lay 237 um from the pin, and 61.5 fF of wire put the pin at
+64.08 fF against its 64 fF limit. Placement had drawn 42 read registers
+more than 150 um away from their SRAM outputs, toward the logic that they
+feed: 21 on lane 1's red SRAM, 5 on lane 0's green, 2 on lane 0's red and
+14 on the zone memory. On run R's final database the read paths of the
+regamma SRAMs had 1.53 to 1.63 ns of setup slack at the slow corner, and
+the paths from the read registers 1.76 to 2.72 ns.
+
+The last setup miss (-0.006 ns, lane 0's K1 blue) was left by the second
+ECO stage's setup sizing, which judged each round as a whole: its last four
+rounds were undone because one move in each, while gaining its own
+endpoint, lowered another, and five such moves took the worst slack from
+-0.006 ns to -0.046 ns:
+
+.. code-block:: text
+
+   ECO sizing start: WNS -0.006 TNS -0.006 hold WNS 0.036 electrical 0
+   ECO sizing round 1: 5 cells resized, WNS -0.046 TNS -0.048 hold WNS 0.036 electrical 0
+   ECO sizing round 1 undone
+
+Three changes went into the ECO (commit c627db1):
+
+- In the first ECO stage, every SRAM output whose farthest load lies more
+  than 150 um away gets an sg13g2_buf_4 just outside the macro's halo in
+  front of the pin, ahead of the full reroute (42 outputs);
+- setup sizing undoes a move on its own when it lowers the worst slack or
+  the total negative slack, breaks hold or adds an electrical violation,
+  and goes on with the next cell;
+- the clock buffer above a launch register's leaf is tried one and two
+  sizes up. In run S it made no move.
+
+Run S is ``make signoff`` in a clone with a copy of run R's build: stages
+1 to 8 were up to date, and 8_1_eco (900 s), 8_2_eco (1,834 s), the final
+stage and the checks ran again. The figures of its ECO follow.
+
+.. code-block:: text
+
+   8_1_eco, before repair   slow  setup WNS   -0.177 ns  TNS     -1.575 ns
+                            ECO buffers on SRAM outputs: 42
+                            ECO round 1 cells changed: 145
+                            DRT-0199 13770, 3261, 2835, 58, 6, 2, 0
+   8_2_eco.round1           slow  setup WNS   -0.140 ns  TNS     -0.857 ns
+   round 1 sizing           four rounds, 3 to 5 moves undone singly each, WNS -0.080 TNS -0.448
+                            eight leaves sg13g2_buf_16 -> sg13g2_buf_4, WNS -0.049 TNS -0.122
+   8_2_eco.round2           slow  setup WNS   -0.050 ns  TNS     -0.211 ns
+   round 2 sizing           five leaves of u_lane0.u_knee_b sg13g2_buf_4 -> sg13g2_buf_1, WNS 0.005 TNS 0.000
+   8_2_eco.round3           slow  setup WNS    0.005 ns  TNS      0.000 ns; no move gains, stage ends
+
+With run R's pending rows, ``make signoff`` of run S ended as follows:
+
+.. code-block:: text
+
+   own check clock-report: FAIL, log in build/signoff/own/clock-report.log
+   FAIL  electrical   19 of 20 items passed, 115 s
+           fail pending/capacitance/*: nothing fails under the pending row nefta_pcu:electrical:capacitance/*: remove the row
+   FAIL  slack        36 of 37 items passed, 122 s
+           fail pending/setup/func/slow_1p08V_125C: nothing fails under the pending row nefta_pcu:slack:setup/func/slow_1p08V_125C: remove the row
+   SIGNOFF FAIL nefta_pcu (not signed off): 28 passed; failed: slack, electrical; not applicable: frozen, rebuilt, levels, faults
+
+Every check passed on the design, and only the two stale rows failed. They
+were removed from signoff/pending.
+
+The table compares run S with run R.
+
+========================== ================== ==================
+Figure                     Run R              Run S
+========================== ================== ==================
+Setup, slow corner         -0.006 ns (1)      +0.005 ns
+Setup, typical / fast      +1.744 / +2.429 ns +1.757 / +2.450 ns
+Hold, fast / typ / slow    +0.038 / +0.072 /  +0.029 / +0.055 /
+                           +0.106 ns          +0.079 ns
+Shift setup, slow          +4.834 ns          +4.727 ns
+Clock-pin slew, typical    135.2 ps           119.2 ps
+Worst SRAM output load     64.08 fF           34.32 fF
+pclk register skew, slow   0.520 ns           0.524 ns
+Port registers, pclk       0.227 ns           0.221 ns
+Antenna nets over          0                  0
+Static IR drop, VDD / VSS  0.066 / 0.066%     0.068 / 0.069%
+Power                      30.14 mW           30.14 mW
+Lane 0 G1 / K1, stage      +0.001 / -0.006 ns +0.012 / +0.009 ns
+table
+========================== ================== ==================
+
+Setup at the slow corner is met by 5 ps, on lane 1's G1 green
+(gain_g_q[7] to compensated_g[16]). The leaves sized down to sg13g2_buf_1
+delay the capture edges of lane 0's knee registers, and the clock report's
+skew moved from 0.520 to 0.524 ns, still over the 300 ps budget. The
+buffered SRAM outputs add one cell to their read paths. Hold at the fast
+corner fell from +0.038 ns (lane 0's red SRAM data input A_DIN[26] in run
+R) to +0.029 ns (frame bus input fb_in[23] to its first stage); the cause
+of that change was not traced.
+
+10 Run T: run S from a fresh clone
+==================================
+
+Run T is ``make signoff`` in a fresh clone at commit 1b62131, whose flow
+is that of commit c627db1 (run S) and whose signoff/pending holds only the
+clock report's row. Every stage ran there, at 8 threads:
+
+.. code-block:: text
+
+   stage 1_synth: done in 84 s
+   stage 4_1_global_place: done in 392 s
+   stage 5_detail_place: done in 153 s
+   stage 6_clock_tree: done in 268 s
+   stage 7_global_route: done in 1085 s
+   stage 8_detail_route: done in 1275 s
+   stage 8_1_eco: done in 856 s
+   stage 8_2_eco: done in 1818 s
+   stage 9_final: done in 60 s
+
+The databases of stages 1_synth to 6_clock_tree and 8_detail_route to
+9_final are byte for byte those of run S (the global-route database
+differs in its file but leads to the same detailed route). The two GDS
+files differ only in their date records: scripts/gds_digest.py, which
+zeroes those dates before hashing, gives 0d3ac169cfb20df6 for both and
+69900f254d0b066e for run Q's GDS, and stops on a GDS cut off after 1,000
+bytes. ``make signoff`` of run T ended:
+
+.. code-block:: text
+
+   own check clock-report: FAIL, log in build/signoff/own/clock-report.log
+   PASS  electrical   19 of 19 items passed, 123 s
+   PASS  slack        36 of 36 items passed, 125 s
+   SIGNOFF PASS nefta_pcu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+and make exited without error, since the clock report's miss stands in
+signoff/pending. Its figures are those of run S in section 9. Run T is
+release 1.1 (runs/release.rst).

@@ -12,15 +12,16 @@ and sets each zone's knee in vertical blanking, and an AHB-Lite slave on a
 queue. The block is hardened flat on IHP SG13G2 with seven SRAM macros, full
 scan in eight chains and clock gating.
 
-This is release 1.0 of the block, from run Q: one `make signoff` in a fresh
-clone with the flow of commit 03a214b and the RTL of commit 828609a, then
-`make views`. It is **not signed off**: setup at the slow corner (-0.074 ns
-on 7 endpoints), one SRAM output pin 0.08 fF over its capacitance limit and
-the pclk skew budget stay open, listed under Status.
+This is release 1.1 of the block, from run T: one `make signoff` in a fresh
+clone at commit 1b62131 (flow of commit c627db1, RTL of commit 828609a),
+then `make views`. The sign-off command passes on it (SIGNOFF PASS). The
+design is still **not signed off**, because the project's own clock report
+misses the pclk skew budget (0.524 ns against 300 ps). Three attempts have
+not closed it, and it stands in signoff/pending (see Status).
 
-![nefta_pcu of run Q by unit: macros grey, flops of lane 0 blue, lane 1 green, zone unit orange, degamma points purple, frame bus red, fabric interface teal, other cells light grey; no wires or supply straps drawn](runs/layout_Q.png)
+![nefta_pcu of run T by unit: macros grey, flops of lane 0 blue, lane 1 green, zone unit orange, degamma points purple, frame bus red, fabric interface teal, other cells light grey; no wires or supply straps drawn](runs/layout_T.png)
 
-*Run Q, die 1954.88 x 1312.76 um: lane 0's regamma SRAMs along the north
+*Run T, die 1954.88 x 1312.76 um: lane 0's regamma SRAMs along the north
 edge and lane 1's along the south edge, the frame-bus channel with its two
 stages at the ends west of them, the zone memory upright at the east end of
 the middle band with the zone unit west of it, and the AHB interface in the
@@ -28,7 +29,7 @@ north-west corner.*
 
 The targets of the specification are listed against the measured results
 below. Unless a row says otherwise, the figures come from `make signoff` of
-run Q (flow of commit 03a214b): the whole sign-off run and the project's
+run T (flow of commit c627db1): the whole sign-off run and the project's
 own checks on one database.
 
 | Target | Specification | Measured | Source |
@@ -39,63 +40,54 @@ own checks on one database.
 | Frame bus | exactly two pclk stages | two stages (protocol run) | sign-off bench |
 | Mutants | 85% of 30, 70% of 20 in control | 90%, 95% in control | sign-off mutants |
 | Coverage | 90% of lines and branches | 100% of lines, 99.0% of branches | sign-off coverage |
-| pclk setup, slow corner | met at 7.27 ns | **-0.074 ns WNS**, 7 of 9,032 endpoints, TNS -0.29 ns | sign-off slack |
-| Setup, typical and fast | met | +1.744 ns, +2.429 ns | sign-off slack |
-| Hold, every corner | met | +0.038 ns fast, +0.072 ns typical, +0.106 ns slow | sign-off slack |
-| Scan shift mode | met at 20 MHz | setup +4.834 ns, hold +0.038 ns | sign-off slack |
-| Stage slack, R, G and K stages | at most 2.5 ns, routed | -0.074 to +0.540 ns, none over 2.5 ns; lane 1 meets timing in every stage, lane 0's G1 and K1 miss by 0.055 and 0.074 ns | make stage-table-routed (runs/stage_table_routed.txt) |
+| pclk setup, slow corner | met at 7.27 ns | +0.005 ns (lane 1's G1 green) | sign-off slack |
+| Setup, typical and fast | met | +1.757 ns, +2.450 ns | sign-off slack |
+| Hold, every corner | met | +0.029 ns fast, +0.055 ns typical, +0.079 ns slow | sign-off slack |
+| Scan shift mode | met at 20 MHz | setup +4.727 ns, hold +0.029 ns | sign-off slack |
+| Stage slack, R, G and K stages | at most 2.5 ns, routed | +0.005 to +0.539 ns, every stage of both lanes met and none over 2.5 ns | make stage-table-routed (runs/stage_table_routed.txt) |
 | Cloned registers | fanout and slack before and after | 19 clones against 6 merged registers; the merged variant's global-route repair stopped (GRT-0228), so its figures are at the tree stage (run O) | runs/stage_table_clones.txt |
-| Clock skew | 300 ps between pclk registers at the slow corner | **0.520 ns**; insertion 1.664 ns mean, 1.904 ns latest (2.0 ns budget) | make clock-report |
-| Port registers | within 300 ps of the mean arrival | 0.227 ns (pclk), 0.069 ns (hclk) | make clock-report |
-| Clock-pin slew | 150 ps at typical | 135.2 ps worst, no pin over | sign-off clocks |
-| Electrical | Liberty and SDC limits | no slew pin over; **1 capacitance pin over** at the slow corner (lane 1's red regamma SRAM, A_DOUT[9] 64.08 fF against 64 fF) | sign-off electrical |
-| Cells | about 34,000 (estimate) | 55,662 logic cells, 70,994 placed cells (specification, section 11.1) | sign-off size, placement |
+| Clock skew | 300 ps between pclk registers at the slow corner | **0.524 ns**; insertion 1.656 ns mean, 1.897 ns latest (2.0 ns budget) | make clock-report |
+| Port registers | within 300 ps of the mean arrival | 0.221 ns (pclk), 0.072 ns (hclk) | make clock-report |
+| Clock-pin slew | 150 ps at typical | 119.2 ps worst, no pin over | sign-off clocks |
+| Electrical | Liberty and SDC limits | no slew, capacitance or fanout pin over; worst SRAM output load 34.3 fF against 64 fF | sign-off electrical |
+| Cells | about 34,000 (estimate) | 55,662 logic cells, 71,023 placed cells (specification, section 11.1) | sign-off size, placement |
 | Macros | seven SRAMs, 390,000 um2 at least | seven, 390,111 um2 | sign-off goals |
 | Utilization | 53% | 52.6% of the 1934.88 x 1292.76 um core | sign-off placement |
 | Outline | 1.5:1 at 53%, die area 2,540,000 to 2,567,000 um2 | die 1954.88 x 1312.76 um, 2,566,288 um2 (the frozen outline) | sign-off goals, make outline |
 | Routing | signals on Metal1 to Metal5, no TopMetal2 | 0 router violations, 0 opens and shorts, no TopMetal2 shape | sign-off routing, make check-topmetal2 |
-| DRC, LVS | clean | 0 markers (main rules, 590 rules), LVS clean; extra rules: 0 markers of 862 rules on run Q's GDS (runs/release.rst) | sign-off drc, lvs; make drc-extra |
+| DRC, LVS | clean | 0 markers (main rules, 590 rules), LVS clean; extra rules: 0 markers of 862 rules on run S's GDS, the same layout as run T's (runs/release.rst) | sign-off drc, lvs; make drc-extra |
 | Antennas | clean | no net over | sign-off antenna |
-| Static IR drop | 3% per rail | VDD 0.066%, VSS 0.066%, fed at a 100 um chip TopMetal2 grid | sign-off ir |
-| Power | - | 30.16 mW in the sustained workload (estimate, section 8.3 of doc/integration.rst) | sign-off power |
+| Static IR drop | 3% per rail | VDD 0.068%, VSS 0.069%, fed at a 100 um chip TopMetal2 grid | sign-off ir |
+| Power | - | 30.14 mW in the sustained workload (estimate, section 8.3 of doc/integration.rst) | sign-off power |
 | Scan | eight chains, chain 7 hclk, 20 MHz shift | eight chains of 551 to 552 (pclk) and 457 (hclk) flops, each shifts its pattern back | make scan-shift-routed |
 | Reset | no control output unknown after reset | none unknown (four-state Icarus run) | make fourstate |
-| Hand-off views | read back without error | LEF, netlists, Liberty, SPEF and SDC of run Q read back; slow setup -0.074 ns and fast hold +0.038 ns, as at the sign-off; each damaged copy fails | make views, check-views (runs/release.rst) |
-| Sign-off | SIGNOFF PASS | **not signed off**: `make signoff` ended SIGNOFF FAIL (26 passed; failed: antenna, clocks, electrical; open: slack), antenna and clocks only on run P's pending rows, under which nothing failed any more; with run Q's pending rows the sign-off command with `--record` on the same database ends SIGNOFF OPEN (27 passed; open: slack, electrical), and the own clock report misses the skew budget; see Status | make signoff, run Q; runs/release.rst |
+| Hand-off views | read back without error | LEF, netlists, Liberty, SPEF and SDC of run T read back; slow setup +0.005 ns and fast hold +0.029 ns, as at the sign-off; each damaged copy fails | make views, check-views (runs/release.rst) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (30 passed), also with `--record` and `--release`; **not signed off**, because the own clock report misses the skew budget (see Status) | make signoff, run T; runs/release.rst |
 
 ## Status
 
-Release 1.0 is not signed off: setup at the slow corner, one SRAM output
-pin's capacitance and the pclk skew budget miss, each with its row in
+Release 1.1 passes the sign-off command and is not signed off: the pclk
+skew budget of the project's clock report is missed, with its row in
 signoff/pending. Everything else in the table passes. The RTL was frozen at
 commit 6226ce8 and changed once since, at commit 828609a, to put the zone
 word on the zone memory's middle bits (design review F1); bench, mutants
 and coverage passed again on it.
 
-Run Q is `make signoff` in a fresh clone. Its stages 1 to 8 ran there from
-commit 2d3a16e and came out identical to runs O and P (their inputs are the
-same files at commit 03a214b); the clone was then brought to commit 45dc175
-for stage 8_1_eco and to commit 03a214b for `make signoff`, which ran
-8_1_eco again (one of its scripts had changed in between, and its result was
-the same), 8_2_eco, the final stage and the checks. Its `make signoff` ended
-SIGNOFF FAIL: the antenna and clock checks failed only on run P's pending
-rows, under which nothing failed any more, and the electrical check on run
-P's slew row and on one new capacitance pin; slack was open, and the record
-check passed. signoff/pending was then given run Q's rows, and the sign-off
-command was run on the same database once with `--record`, which wrote
-runs/signoff.csv and ended SIGNOFF OPEN (27 checks passed; slack and
-electrical open), and once with `--release`, which ended SIGNOFF FAIL on
-slack and electrical (28 passed; runs/release.rst). These follow-up runs
-were the sign-off command alone, not a second `make signoff`.
+Run T is `make signoff` in a fresh clone at commit 1b62131 (flow of commit
+c627db1), with every stage run there. It ended SIGNOFF PASS with 30 checks
+passed, every own check passed but the clock report, and make exited
+without error because that miss is pending (runs/routing.rst, section 10).
+The sign-off command was then run on the same database once with
+`--record`, which wrote runs/signoff.csv, and once with `--release`
+(runs/release.rst). Both ended SIGNOFF PASS.
 
-The flow at the head of the repository is that of commit 8246100, whose
-routed ECO also sizes clock leaf buffers in place and gives their moved
-pins new guides. `make signoff` with it, in run Q's clone (stages up to
-8_1_eco unchanged), is run R: slow setup -0.006 ns on one endpoint (TNS
--0.006 ns), every other figure as in run Q, SIGNOFF OPEN with 28 checks
-passed and slack and electrical open (runs/routing.rst, section 8). Run R
-is not the release: the extra DRC rules were not run on its GDS and its
-views were not written.
+Run T repeats run S, which decided the flow change: from run R's detailed
+route, the first ECO stage puts a buffer beside each SRAM output whose load
+lies over 150 um away, and the second stage's setup sizing undoes a
+harmful move on its own instead of its whole round. Setup at the slow
+corner went from -0.006 to +0.005 ns and the worst SRAM output load from
+64.08 to 34.3 fF (runs/routing.rst, section 9). Release 1.0 (run Q) is
+kept on record in runs/release.rst and doc/release_notes.rst.
 
 Closed:
 
@@ -106,26 +98,24 @@ Closed:
 - constraints for the functional and scan shift modes;
 - the floorplan on the frozen outline, with the zone memory upright at the east end of the middle band (runs/zone_memory.rst), and the grid as built: Metal1 rails, TopMetal1 straps, Metal5 straps over the regamma SRAMs only (specification, section 11.3);
 - the flow from synthesis to GDS, with the routed ECO in two stages (a full reroute, then sizing in place and antenna rounds routed incrementally), and the hand-off views with their read-back check;
-- antennas, the SRAM input slews and the clock-pin slew, open in run P and met in run Q (runs/routing.rst, section 7);
-- the routed stage table: no R, G or K stage over 2.5 ns, lane 1 met in every stage (design review R9), with each clone's fanout and slack against the merged variant;
+- setup at the slow corner and every slew, capacitance and fanout limit, met since run S; antennas, the SRAM input slews and the clock-pin slew, met since run Q (runs/routing.rst, sections 7 to 10);
+- the routed stage table: every R, G and K stage of both lanes met and none over 2.5 ns (design review R9), with each clone's fanout and slack against the merged variant;
 - CI: the sign-off command on lock, design, bench, mutants and coverage, the flow through global placement with its checks, `signoff run --early`, and the floorplan and scan check.
 
-Open, each with its row in signoff/pending:
+Open, with its row in signoff/pending:
 
-- setup at the slow corner, -0.074 ns on 7 endpoints in release 1.0 (run Q): lane 0's K1 blue and G1 red, 34 to 40 logic levels whose capture clocks arrive 0.21 to 0.26 ns before their launch clocks; four routed ECOs are recorded (runs/routing.rst, sections 5 to 8: run O -0.316 ns, run P -0.092 ns, run Q -0.074 ns, run R -0.006 ns on one endpoint with the flow at the head);
-- one pin of lane 1's red regamma SRAM over its capacitance limit at the slow corner (A_DOUT[9], 64.08 fF against 64 fF): its one load, the capture flop entry_q[9], lies about 240 um from the pin; the ECO's second stage read the net under the limit on its own extraction, and only a buffer beside the macro, or the flop placed nearer, lowers it;
-- pclk register skew 0.520 ns against the 300 ps budget; three attempts are recorded in runs/clock_tree.rst.
+- pclk register skew 0.524 ns at the slow corner against the 300 ps budget (0.520 ns in runs Q and R). The late registers hang two buffer levels below their clock gates. Three attempts are recorded in runs/clock_tree.rst. The routed ECO's clock-leaf sizing, which delays capture edges on failing paths, moved it by 4 ps in run S.
 
-The sign-off configuration leaves out the kit's extra DRC rules, as a
-release over 10,000 cells does; `make drc-extra` ran them by hand on the
-GDS of run O, of run P and of run Q (runs/release.rst). Flat timing across
-a hierarchy does not apply, because the block is a single level.
+Setup at the slow corner is met by 5 ps and hold at the fast corner by
+29 ps. The sign-off configuration leaves out
+the kit's extra DRC rules, as a release over 10,000 cells does;
+`make drc-extra` ran them by hand on the GDS of runs O, P, Q and S
+(runs/release.rst). Flat timing across a hierarchy does not apply, because
+the block is a single level.
 
-Not done: a clock tree that meets the skew budget; a buffer beside the
-SRAM output pin, or its capture flop placed nearer, in the flow; buffer
-removal on the failing paths, whose merged nets would need new guides;
-the extra DRC rules and the views on run R's database, which would make it
-the next release.
+Not done: a clock tree that meets the skew budget; the read registers
+placed at their SRAM outputs by the placement itself, which the first ECO
+stage now makes up for with buffers.
 
 ## Using the repository
 
@@ -146,7 +136,7 @@ the IR feed points against the floorplan, the routed scan shift, the
 four-state run, the routed stage table, the clock report (skew, insertion
 delay, port registers and clock-pin slew for each clock, mode and corner),
 the outline and utilization, and the TopMetal2 check. It takes about two
-hours at 8 threads (run Q: 64 minutes to the detailed route, 14 and 16
+hours at 8 threads (run T: 54 minutes to the detailed route, 14 and 30
 minutes for the two ECO stages, 20 for the checks). A failing own check must stand in signoff/pending under
 its target's name.
 
