@@ -104,7 +104,7 @@ Closed:
 
 Open, with its row in signoff/pending:
 
-- pclk register skew 0.524 ns at the slow corner against the 300 ps budget (0.520 ns in runs Q and R). The late registers hang two buffer levels below their clock gates. Three attempts are recorded in runs/clock_tree.rst. The routed ECO's clock-leaf sizing, which delays capture edges on failing paths, moved it by 4 ps in run S.
+- pclk register skew 0.524 ns at the slow corner against the 300 ps budget (best 0.484 ns in run O, 0.520 ns in runs Q and R). The late registers hang two buffer levels below their clock gates. Three attempts are recorded in runs/clock_tree.rst. The routed ECO's clock-leaf sizing, which delays capture edges on failing paths, moved it by 4 ps in run S.
 
 Setup at the slow corner is met by 5 ps and hold at the fast corner by
 29 ps. The sign-off configuration leaves out
