@@ -64,16 +64,13 @@ pclk skew            0.524 ns against the 300 ps budget (own clock report);
 4 Extra DRC rules
 =================
 
-The kit's extra DRC rules ran to the end on run S's GDS: 862 rules, no
-marker, 7,017 s (runs/release.rst, section 3). Run T's GDS holds the same
-layout and differs from it only in its date records; the rules were not
-run on that file itself.
+The kit's extra DRC rules ran to the end on run T's GDS: 862 rules, no
+marker, 6,825 s (runs/release.rst, section 3). They gave the same on run
+S's GDS, which holds the same layout.
 
 5 Not run
 =========
 
-* The kit's extra DRC rules on run T's GDS file (they ran on run S's GDS,
-  the same layout).
 * A routed run of the clone variant: its global-route repair stopped with
   GRT-0228, so its stage table is taken at the tree stage.
 * A typical-corner Liberty model, a shift-mode Liberty model and a

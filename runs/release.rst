@@ -68,7 +68,8 @@ written, as ``signoff run signoff/nefta_pcu_drc_extra.toml --only drc -j
 (runs/drc_extra_S.txt). Run T's GDS is that layout. Its database is byte
 for byte run S's, and scripts/gds_digest.py, which hashes a GDS with its
 date records zeroed, gives 0d3ac169cfb20df6 for both files (69900f254d0b066e
-for run Q's). The extra rules were not run on run T's GDS file itself.
+for run Q's). The rules then ran on run T's GDS file itself, after its
+views, with 8 jobs: 862 rules, no marker, 6,825 s (runs/drc_extra_T.txt).
 
 4 Release 1.0: database and views
 =================================

@@ -55,7 +55,7 @@ own checks on one database.
 | Utilization | 53% | 52.6% of the 1934.88 x 1292.76 um core | sign-off placement |
 | Outline | 1.5:1 at 53%, die area 2,540,000 to 2,567,000 um2 | die 1954.88 x 1312.76 um, 2,566,288 um2 (the frozen outline) | sign-off goals, make outline |
 | Routing | signals on Metal1 to Metal5, no TopMetal2 | 0 router violations, 0 opens and shorts, no TopMetal2 shape | sign-off routing, make check-topmetal2 |
-| DRC, LVS | clean | 0 markers (main rules, 590 rules), LVS clean; extra rules: 0 markers of 862 rules on run S's GDS, the same layout as run T's (runs/release.rst) | sign-off drc, lvs; make drc-extra |
+| DRC, LVS | clean | 0 markers (main rules, 590 rules), LVS clean; extra rules: 0 markers of 862 rules on run T's GDS (runs/release.rst) | sign-off drc, lvs; make drc-extra |
 | Antennas | clean | no net over | sign-off antenna |
 | Static IR drop | 3% per rail | VDD 0.068%, VSS 0.069%, fed at a 100 um chip TopMetal2 grid | sign-off ir |
 | Power | - | 30.14 mW in the sustained workload (estimate, section 8.3 of doc/integration.rst) | sign-off power |
@@ -109,7 +109,7 @@ Open, with its row in signoff/pending:
 Setup at the slow corner is met by 5 ps and hold at the fast corner by
 29 ps. The sign-off configuration leaves out
 the kit's extra DRC rules, as a release over 10,000 cells does;
-`make drc-extra` ran them by hand on the GDS of runs O, P, Q and S
+`make drc-extra` ran them by hand on the GDS of runs O, P, Q, S and T
 (runs/release.rst). Flat timing across a hierarchy does not apply, because
 the block is a single level.
 
