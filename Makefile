@@ -285,7 +285,7 @@ check-topmetal2-fault: gds
 #  Routed design
 # ----------------------------------------------------------------
 
-.PHONY: scan-shift-routed stage-table-routed clock-report clock-report-fault outline ir-sources check-ir-sources check-ir-sources-fault signoff drc-extra
+.PHONY: scan-shift-routed stage-table-routed clock-depth clock-report clock-report-fault outline ir-sources check-ir-sources check-ir-sources-fault signoff drc-extra
 
 scan-shift-routed: final
 	tclsh scripts/scan_shift/scan_shift.tcl -db $(FINAL).odb -renames $(FLOW_BUILD)/reports/9_final.renamed.txt \
@@ -299,6 +299,13 @@ CLOCK_FLAGS := CLOCK_DB=$(FINAL).odb CLOCK_SPEF_SLOW=$(FINAL).slow.spef CLOCK_SP
 
 clock-report: final
 	$(CLOCK_FLAGS) CLOCK_REPORT=$(FLOW_BUILD)/reports/clock_report.txt $(OPENROAD) scripts/clock_report.tcl
+
+# Depth, arrival, unit and gate of every pclk register, on the final
+# database, or on the tree's with DEPTH_STAGE=6_clock_tree
+DEPTH_STAGE ?= 9_final
+clock-depth:
+	DEPTH_DB=$(FLOW_BUILD)/$(DEPTH_STAGE).odb DEPTH_OUT=$(FLOW_BUILD)/reports/clock_depth_$(DEPTH_STAGE) \
+	  $(if $(filter 9_final,$(DEPTH_STAGE)),DEPTH_SPEF=$(FINAL).slow.spef) $(OPENROAD) scripts/clock_tree_depth.tcl
 
 # A clock-path slew limit of 10 ps must fail the report at the tree pins
 clock-report-fault: final

@@ -635,6 +635,18 @@ proc clock_parent {leaf} {
   return $parent
 }
 
+# Spread of the late pclk arrival over the register clock pins, SRAMs
+# aside. The late arrival carries the 5% derate, so this reads about 5%
+# over the clock report's figure, which takes the midpoint of early and late.
+proc register_skew {} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins -clock pclk] {
+    if {[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock} continue
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+}
+
 # Clock leaves by the endpoints below the margin. For each such path the
 # buffer that drives the capture register's clock pin is tried one and two
 # sizes down (a later capture edge), and the one that drives the launch
@@ -644,13 +656,16 @@ proc clock_parent {leaf} {
 # and its clock came 0.26 ns after the capture register's. The best size
 # of each buffer stays if it raises the total negative slack, leaves the
 # worst setup slack no worse, keeps hold at the fast corner at 10 ps or
-# more (or no worse than before) and adds no slew or capacitance violation.
+# more (or no worse than before), adds no slew or capacitance violation and
+# keeps the register skew within the clock plan's 300 ps.
 proc size_clock_leaves {corner margin file} {
   global guide_patching
   set guide_patching 1
+  set skew_limit 0.300
   set moved {}
   set before [timing_figures $corner]
-  puts [format "ECO clock leaves start: WNS %.3f TNS %.3f hold WNS %.3f electrical %d" {*}$before]
+  puts [format "ECO clock leaves start: WNS %.3f TNS %.3f hold WNS %.3f electrical %d, register skew %.3f ns" \
+    {*}$before [register_skew]]
   set tried {}
   foreach path [setup_path_stages $corner $margin 100 $file] {
     lassign $path pin stages
@@ -688,9 +703,14 @@ proc size_clock_leaves {corner margin file} {
         set size [lindex $masters $index]
         if {![resize_cell $inst $size]} continue
         set after [timing_figures $corner]
+        set skew [register_skew]
         set_cell_state $inst $state
         if {[lindex $after 1] > [lindex $best_figures 1] + 0.001 && [lindex $after 0] >= [lindex $before 0] &&
             [lindex $after 2] >= $hold_floor && [lindex $after 3] <= [lindex $before 3]} {
+          if {$skew > $skew_limit} {
+            puts [format "ECO clock leaf %s -> %s undone: register skew %.3f ns" $leaf $size $skew]
+            continue
+          }
           set best $size
           set best_figures $after
         }
