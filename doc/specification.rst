@@ -584,7 +584,10 @@ clearing a pointer that the pixel side has already read.
 
 Clock gates are sg13g2_slgcp_1 cells behind a wrapper (rtl/nefta_clock_gate.sv),
 one per pipeline stage and lane and per register bank. Their test enable is
-scan_en.
+scan_en. In the layout every pclk gate is cloned by the location of its
+registers (section 10). A clone takes its gate's clock, enable and test
+enable, so a register sees the same gating and scan behaviour as in the
+RTL. Clones are named after their gate with the suffix _clone_N.
 
 Full scan replaces every flop. Chain 7 holds the hclk domain, chains 0 to 6
 the pclk domain, split evenly and stitched by placement. No chain ends on the
@@ -606,18 +609,34 @@ are held within 300 ps of the mean arrival, and port budgets count from that
 mean. hclk enters on the north edge above the fabric interface and has a small
 tree of its own.
 
-The tree builder places the pclk root buffer at the centre of the sinks,
-which lies in the middle band, so the wire from the west pin and the
-balancing buffers on it form the trunk. Tree buffers (sg13g2_buf_8 and
-sg13g2_buf_16) are spaced up to 400 um apart, and clock wires are routed on
-Metal4 and Metal5. Each clock gate drives a subtree of its own. A gated net
-that the builder leaves with more than eight sinks is split by location into
-groups of at most eight, each behind an sg13g2_buf_8. Each SRAM clock pin
-joins the net of the ungated tree whose arrival is nearest to 0.4 ns before
-the mean register arrival at the slow corner.
+Each pclk clock gate is cloned by location before the tree is built. Its
+registers are cut into groups of at most eight within 80 um (half
+perimeter), and each group gets a clone of the gate with an sg13g2_buf_4 at
+the group's centre, which drives the group's clock pins. Every clone then
+drives one buffer input and has the same delay, while the buffer's delay
+follows the size and spread of its group. The clone's clock pin is a sink
+of the tree like an ungated register's. The tree is built with the
+registers held off the clone nets, from sg13g2_buf_8 buffers up to 400 um
+apart under an sg13g2_buf_16 root, in clusters of at most eight sinks within
+60 um. Its root lands at the centre of the sinks in the middle band, so the
+root wire and the buffers on it form the trunk. Clock wires are routed on
+Metal4 and Metal5.
 
-The budgets of the pclk tree are given below. All but the clock-pin slew
-apply at the slow corner.
+The tree builder sees no delay through a clone and its buffer, so it leaves
+the ungated registers early. The ungated subtree therefore gets a common
+delay at its root, as far as its latest leaf allows, and every leaf whose
+registers still arrive more than 50 ps before the median of the clones'
+registers gets sg13g2_buf_2 pads at its clock input, one per pass, on
+parasitics estimated from placement. Each SRAM clock pin joins the net of
+the ungated tree whose arrival is nearest to 0.4 ns before the mean
+register arrival at the slow corner.
+
+The hclk tree is built by the tree builder alone, with each hclk gate's
+subtree below it.
+
+The budgets of the pclk tree are given below. All apply at the slow
+corner. The sign-off command checks the clock-pin slew at the typical
+corner, where it is lower.
 
 ==================================== ============ ==================================
 Figure                               Budget       Reason
@@ -627,7 +646,7 @@ pclk skew between registers          300 ps       comes off the 7.05 ns left aft
 Port registers from mean arrival     300 ps       port budgets count from the mean
 SRAM clock pins                      0.4 ns early read path and macro input hold
 pclk insertion delay                 2.0 ns       5% derate on the unshared part
-Clock-pin slew, typical corner       150 ps       sign-off limit
+Clock-pin slew                       150 ps       sign-off limit
 ==================================== ============ ==================================
 
 The 300 ps skew budget is 4% of the period. Insertion delay is

@@ -46,7 +46,7 @@ proc unit_of {name} {
   if {[regexp {^(u_[a-z_]+)\.} $name all unit]} {
     return $unit
   }
-  return top
+  return top_level
 }
 
 set rows {}

@@ -636,15 +636,27 @@ proc clock_parent {leaf} {
 }
 
 # Spread of the late pclk arrival over the register clock pins, SRAMs
-# aside. The late arrival carries the 5% derate, so this reads about 5%
-# over the clock report's figure, which takes the midpoint of early and late.
+# aside. The late arrival carries the 5% derate on the whole clock path,
+# so it reads 5% over the clock report's skew, which takes the midpoint of
+# early and late; the limit below is scaled to match.
 proc register_skew {} {
   set arrivals {}
   foreach pin [all_registers -clock_pins -clock pclk] {
-    if {[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock} continue
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
     lappend arrivals [get_property $pin arrival_max_rise]
   }
   return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+}
+
+# Worst slew at the clock pins that a leaf drives, over the loaded corners
+proc leaf_slew {leaf} {
+  set worst 0.0
+  foreach output [get_pins -quiet -of_objects [get_cells $leaf] -filter "direction == output"] {
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $output] -filter "direction == input"] {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
 }
 
 # Clock leaves by the endpoints below the margin. For each such path the
@@ -656,16 +668,21 @@ proc register_skew {} {
 # and its clock came 0.26 ns after the capture register's. The best size
 # of each buffer stays if it raises the total negative slack, leaves the
 # worst setup slack no worse, keeps hold at the fast corner at 10 ps or
-# more (or no worse than before), adds no slew or capacitance violation and
-# keeps the register skew within the clock plan's 300 ps.
+# more (or no worse than before) and adds no slew or capacitance violation.
+# It must also keep the register skew within the clock plan's 300 ps (or
+# no worse than before) and the slew at the clock pins it drives within
+# 150 ps. The Liberty slew limit is 2.5 ns, and a clone's sg13g2_buf_4
+# taken down to sg13g2_buf_1 gives eight registers about 240 ps.
 proc size_clock_leaves {corner margin file} {
   global guide_patching
   set guide_patching 1
-  set skew_limit 0.300
+  set skew_limit [expr {0.300 * 1.05}]
+  set slew_limit 0.150
   set moved {}
   set before [timing_figures $corner]
-  puts [format "ECO clock leaves start: WNS %.3f TNS %.3f hold WNS %.3f electrical %d, register skew %.3f ns" \
-    {*}$before [register_skew]]
+  set skew_before [register_skew]
+  puts [format "ECO clock leaves start: WNS %.3f TNS %.3f hold WNS %.3f electrical %d, late register skew %.3f ns" \
+    {*}$before $skew_before]
   set tried {}
   foreach path [setup_path_stages $corner $margin 100 $file] {
     lassign $path pin stages
@@ -704,15 +721,18 @@ proc size_clock_leaves {corner margin file} {
         if {![resize_cell $inst $size]} continue
         set after [timing_figures $corner]
         set skew [register_skew]
+        set slew [leaf_slew $leaf]
         set_cell_state $inst $state
         if {[lindex $after 1] > [lindex $best_figures 1] + 0.001 && [lindex $after 0] >= [lindex $before 0] &&
             [lindex $after 2] >= $hold_floor && [lindex $after 3] <= [lindex $before 3]} {
-          if {$skew > $skew_limit} {
-            puts [format "ECO clock leaf %s -> %s undone: register skew %.3f ns" $leaf $size $skew]
+          if {$skew > max($skew_limit, $skew_before) || $slew > $slew_limit} {
+            puts [format "ECO clock leaf %s -> %s undone: late register skew %.3f ns, clock-pin slew %.3f ns" \
+              $leaf $size $skew $slew]
             continue
           }
           set best $size
           set best_figures $after
+          set best_skew $skew
         }
       }
       if {$best ne ""} {
@@ -721,6 +741,7 @@ proc size_clock_leaves {corner margin file} {
           $leaf $cell $best {*}$best_figures]
         dict set moved $leaf 1
         set before $best_figures
+        set skew_before $best_skew
       }
     }
   }
