@@ -14,7 +14,9 @@ below has a failing case, its severity, the fix taken into the
 specification, and the test or run that covers it. Findings R1 to R11 come
 from the first review, S1 to S3 from a second review of the plan, and F1 to
 F8 from the review of the floorplan change that stands the zone memory
-upright at the east end of the middle band (specification, section 11.2).
+upright at the east end of the middle band (specification, section 11.2),
+and C1 to C4 from the review of the clock plan with cloned clock gates
+(specification, sections 9 and 10).
 
 The findings are listed in the table below.
 
@@ -88,6 +90,25 @@ F7   low      Section 4 gave 0.9 ns of SRAM input hold,    Section 4 gives 1.05 
               zone memory's A_DIN needs 1.05 ns.
 F8   low      The die's margins are 10.08, 9.92, 11.34     Section 11.1 states the margins.             make outline
               and 8.66 um, not 10 um on each side.
+C1   medium   The routed clock-leaf sizing tries a         A clock move is undone when the slew at      own ECO log of release 1.2
+              capture leaf two sizes down. A clone's       the clock pins it drives exceeds 150 ps      (8_2_eco.log), make clock-report
+              sg13g2_buf_4 as sg13g2_buf_1 gives eight     (flow/lib/eco_sizing.tcl).                   and the sign-off clocks check
+              registers about 240 ps of slew at the
+              slow corner, and only the Liberty limit of
+              2.5 ns was checked.
+C2   low      The routed skew guard read the late          The limit is scaled by the 5% derate, and    own ECO log of release 1.2
+              arrival (5% over the midpoint skew) and      a move may keep a skew that is already       (8_2_eco.log)
+              undid every move once the skew was over      over it if it makes it no worse.
+              300 ps, which would silently drop the
+              setup gain of that stage.
+C3   low      The SRAM clock pins join the tree after      None; the join is measured by the tree       make clock-report of release 1.2
+              the leaf balancing, and a far net's stub     stage's clock report (skew 0.207 ns in
+              (up to about 80 fF) can delay that net's     run U) and by the routed clock report.
+              other sinks by about 50 ps.
+C4   low      The specification said every clone has the   The wording was corrected; the leaf          make clock-depth
+              same delay, but its leaf buffer's delay      balancing measures the difference.
+              follows the group (about 136 to 183 ps at
+              the slow corner).
 ==== ======== ============================================ ============================================ ==================================
 
 2 Checked and holding
@@ -106,3 +127,11 @@ memory's face, the via stacks where five TopMetal1 straps cross the memory's
 supply pins, the Metal5 tracks left over it, the 65 east pins in their
 gaps, and the zone memory's read path into the band (about 5.2 ns of 6.8 ns
 allowed) were worked through and held.
+
+For the clock plan with cloned gates, scan shift and test_mode (every clone
+takes scan_en), the clock-gating setup and hold at a clone's enable, hold
+between registers under different clones, the scaling of the balanced
+leaves from the slow to the fast corner, the OCV on the unshared clock
+path, the reach of the SRAM lead, the grouping limits and the clone names
+were worked through and held. Power and the routed insertion delay were
+left to the release run.

@@ -1,5 +1,5 @@
 .. ================================================================
-..  clock_tree.rst  Clock tree trials on the run J placement
+..  clock_tree.rst  Clock tree trials and their settings
 .. ================================================================
 
 =========================
@@ -95,3 +95,119 @@ earlier version of the step, which did not keep to the pclk tree, moved
 hclk gates onto pclk nets. The step was not put into the flow. With the level balancing of section 2 and run O's
 tree (runs/routing.rst), this is the third attempt at the skew budget; the
 miss stays in signoff/pending with its figure.
+
+5 The tree of release 1.1
+=========================
+
+The tree of run T (release 1.1) was read register by register with ``make
+clock-depth`` (scripts/clock_tree_depth.tcl) on its final database and
+slow-corner SPEF. Depth counts the cells between the pclk port and a
+register's clock pin. The summary is kept in runs/clock_depth_T.txt, and
+its main rows are these:
+
+.. code-block:: text
+
+                               count      min     mean      max   spread
+   all registers                3859    1.373    1.656    1.897    0.524
+   ungated                       386    1.521    1.661    1.725    0.204
+   gated                        3473    1.373    1.656    1.897    0.524
+   depth 6 gated                   2    1.373    1.374    1.375    0.002
+   depth 7 gated                 362    1.405    1.499    1.553    0.148
+   depth 8 gated                1776    1.483    1.607    1.753    0.270
+   depth 9 gated                1204    1.603    1.758    1.897    0.294
+   depth 10 gated                129    1.779    1.822    1.881    0.102
+   depth 11 ungated              379    1.627    1.663    1.725    0.098
+
+The ungated registers hang at depth 10 and 11 and spread over 0.204 ns. The
+gated ones hang at depth 6 to 10, because the tree builder gave each of the
+85 pclk gates a subtree of its own and padded the gates' inputs with delay
+buffers against the insertion delay it guessed for each subtree. The stage
+then split 13 gated nets behind 112 sg13g2_buf_8 after the builder had
+balanced them. The gates' registers spread over up to 1,616 um (the zone
+unit's position gate, 28 registers).
+
+The early end of the 0.524 ns is the degamma points (238 registers behind one
+gate, depth 6 and 7, from 1.373 ns) and the output buffer of the beat
+pipeline at the east edge (skid and head registers, depth 7, 1.405 to
+1.435 ns). The late end is lane 1's red regamma capture registers (depth 9,
+1.888 to 1.897 ns), lane 1's degamma select registers (up to 1.860 ns) and
+the zone unit's advance and operand registers (depth 9, about 1.80 ns). At
+the clock-tree stage, on placement estimates, the same tree read 0.584 ns
+of skew, 1.906 ns mean and 2.149 ns latest arrival, and 341 ps of worst
+register clock-pin slew at the slow corner.
+
+6 Clock gate clones (fourth attempt)
+====================================
+
+6.1 Trials
+----------
+
+Each pclk gate was cloned by the location of its registers so that no
+gated branch hangs below a subtree of its own. The trials below built the
+tree on run T's placement (V7 on run U's, whose SRAM read registers are
+fixed beside their pins), ran no
+repair, and were read with scripts/clock_tree_depth.tcl on placement
+estimates at the slow corner. Area counts the clock gates and clones, the
+tree buffers, the builder's dummy loads and the pads. Run T's tree stage,
+with repair, is given for reference.
+
+===== ======================================== ======= ========= ========= ======== =========
+Trial Clones and tree                          Clones  Skew ns   Mean/last Slew ps  Area um2
+                                                                 ns
+===== ======================================== ======= ========= ========= ======== =========
+T     run T, one subtree for each gate         0       0.584     1.906 /   341      57,979
+                                                                 2.149
+V1    4 registers within 40 um, registers on   1449    0.525     1.975 /   214      268,364
+      the clones while the tree is built                         2.167
+V2    as V1, registers held off                1449    0.531     1.686 /   214      79,289
+                                                                 1.820
+V3    4 within 60 um, held off, buf_8 tree     1090    0.549     1.750 /   190      57,573
+                                                                 1.884
+V4    8 within 80 um, buf_8 under each clone,  765     0.330     1.836 /   171      64,088
+      common delay at the ungated root                           1.993
+V5    V4 with pads on early leaves             765     0.209     1.841 /   117      67,612
+                                                                 1.980
+V6    V5 with an sg13g2_buf_4 under each clone 765     0.217     1.842 /   117      59,882
+                                                                 1.979
+V7    V6 on run U's placement                  772     0.207     1.846 /   117      60,173
+                                                                 1.980
+===== ======================================== ======= ========= ========= ======== =========
+
+With its registers on a clone (V1), the tree builder puts two or three
+sg13g2_buf_16 under every clone that keeps two registers or more, 3,977 in
+all. With the registers held off (V2 and V3), it sees a clone's clock pin
+as a sink of no delay, so the ungated registers came 0.3 ns early, and the
+clone's own delay followed its load (0.14 to 0.23 ns for one to four
+registers). A clone driving its registers directly is also too weak: four
+registers within 60 um took its slew to 190 ps at the slow corner, and one
+clone for every three registers would not fit the frozen outline, which
+leaves about 6,900 um2 of cell area before the die figure passes its limit
+of 2,567,000 um2. A buffer under each clone (V4) makes every clone's load
+one buffer input; the ungated subtree then gets a common delay at its root
+and, from V5 on, each early leaf gets sg13g2_buf_2 pads one pass at a time.
+sg13g2_buf_4 under the clones (V6) saves 7,700 um2 for 8 ps of skew.
+
+6.2 Fix
+-------
+
+Trial V7's settings are the clock stage of commit ea419d0
+(flow/nefta_pcu/clock.tcl), and run U builds them from a clean checkout.
+Its clock-tree stage, with the hold and setup repair done, read from make
+clock-report's script on placement estimates:
+
+.. code-block:: text
+
+   clock gates cloned: 85 pclk gates, 772 clones added
+   leaves root 2         clones  857 1.596 to 1.844 ns (median 1.773), ungated  57 1.445 to 1.763 ns
+   leaves pass 3         clones  857 1.723 to 1.844 ns (median 1.774), ungated  57 1.724 to 1.822 ns
+   leaf balancing: 2 root delay buffers, 172 pads
+   arrival min / mean / max ns           1.773 / 1.846 / 1.980
+   skew ns                               0.207
+   SRAM lead on register mean ns         0.366 to 0.435
+   port register farthest from mean ns   0.134
+
+That is within the trial limits of 250 ps of skew and 2.0 ns of insertion
+delay, with 117 ps of worst register clock-pin slew at the slow corner.
+The SRAM clock pins join the tree after the leaf balancing, and the stub to
+a far net can delay that net's other sinks by tens of picoseconds. The
+routed figures are in runs/routing.rst, section 11.
