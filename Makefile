@@ -9,6 +9,16 @@ export FLOW_BUILD RTL_FILES
 export TMPDIR := /tmp
 
 OPENROAD := openroad -no_init -no_splash -threads 8 -exit
+
+# TREE=clones builds the clock tree with cloned gates of the fourth skew
+# attempt (runs/clock_tree.rst, section 6) instead of release 1.1's; the
+# setting is part of every stage's command, so no stage is shared
+TREE ?= gates
+ifeq ($(TREE),clones)
+OPENROAD := env NEFTA_TREE=clones $(OPENROAD)
+else ifneq ($(TREE),gates)
+$(error TREE must be gates or clones)
+endif
 YOSYS    := yosys -c
 STAGE    := flow/lib/stage.sh $(FLOW_BUILD)
 SIGNOFF  := signoff run signoff/nefta_pcu.toml
@@ -51,7 +61,7 @@ place: stitch
 	  $(OPENROAD) flow/lib/detail_place.tcl
 
 clock: place
-	@$(STAGE) 6_clock_tree "$(FLOW_BUILD)/5_detail_place.hash flow/lib/clock_tree.tcl flow/nefta_pcu/clock.tcl $(COMMON) $(SDC)" \
+	@$(STAGE) 6_clock_tree "$(FLOW_BUILD)/5_detail_place.hash flow/lib/clock_tree.tcl flow/nefta_pcu/clock.tcl flow/nefta_pcu/clock_clones.tcl $(COMMON) $(SDC)" \
 	  $(OPENROAD) flow/lib/clock_tree.tcl
 
 ROUTE := flow/nefta_pcu/route.tcl $(COMMON) $(SDC)

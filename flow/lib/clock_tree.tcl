@@ -22,7 +22,7 @@ proc report_hold_stage {name} {
 load_stage 5_detail_place
 estimate_parasitics -placement
 
-source flow/nefta_pcu/clock.tcl
+source [expr {$clock_tree eq "clones" ? "flow/nefta_pcu/clock_clones.tcl" : "flow/nefta_pcu/clock.tcl"}]
 detailed_placement
 estimate_parasitics -placement
 report_stage 6_1_clock_tree

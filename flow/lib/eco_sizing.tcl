@@ -669,12 +669,13 @@ proc leaf_slew {leaf} {
 # of each buffer stays if it raises the total negative slack, leaves the
 # worst setup slack no worse, keeps hold at the fast corner at 10 ps or
 # more (or no worse than before) and adds no slew or capacitance violation.
-# It must also keep the register skew within the clock plan's 300 ps (or
-# no worse than before) and the slew at the clock pins it drives within
-# 150 ps. The Liberty slew limit is 2.5 ns, and a clone's sg13g2_buf_4
-# taken down to sg13g2_buf_1 gives eight registers about 240 ps.
+# With the cloned gates it must also keep the register skew within the
+# clock plan's 300 ps (or no worse than before) and the slew at the clock
+# pins it drives within 150 ps. The Liberty slew limit is 2.5 ns, and a
+# clone's sg13g2_buf_4 taken down to sg13g2_buf_1 gives eight registers
+# about 240 ps.
 proc size_clock_leaves {corner margin file} {
-  global guide_patching
+  global guide_patching clock_tree
   set guide_patching 1
   set skew_limit [expr {0.300 * 1.05}]
   set slew_limit 0.150
@@ -725,7 +726,7 @@ proc size_clock_leaves {corner margin file} {
         set_cell_state $inst $state
         if {[lindex $after 1] > [lindex $best_figures 1] + 0.001 && [lindex $after 0] >= [lindex $before 0] &&
             [lindex $after 2] >= $hold_floor && [lindex $after 3] <= [lindex $before 3]} {
-          if {$skew > max($skew_limit, $skew_before) || $slew > $slew_limit} {
+          if {$clock_tree eq "clones" && ($skew > max($skew_limit, $skew_before) || $slew > $slew_limit)} {
             puts [format "ECO clock leaf %s -> %s undone: late register skew %.3f ns, clock-pin slew %.3f ns" \
               $leaf $size $skew $slew]
             continue

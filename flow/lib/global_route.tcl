@@ -26,18 +26,29 @@ report_stage 7_1_global_route
 #  Repair on routed parasitics
 # ----------------------------------------------------------------
 
-# The incremental router stopped the setup repair of run U with GRT-0229
-# (an edge usage of 65535, a wrapped count), so the repair runs on the
-# first routes and the whole design is routed again after it. A global
-# route takes under a minute here.
-repair_design {*}$design_repair
-repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_share \
-  -repair_tns 100 -match_cell_footprint
-repair_timing -hold -hold_margin 0.05 -setup_margin $setup_margin \
-  -max_buffer_percent $max_buffer_share -match_cell_footprint
-detailed_placement
-global_route -congestion_report_file $report_dir/7_global_route.repair_congestion.rpt -verbose
-estimate_parasitics -global_routing
+# With the cloned gates the incremental router stopped the setup repair
+# with GRT-0229 (an edge usage of 65535, a wrapped count), at 8 and at 4
+# threads, so there the repair runs on the first routes and the whole
+# design is routed again after it. A global route takes under a minute.
+if {$clock_tree eq "clones"} {
+  repair_design {*}$design_repair
+  repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_share \
+    -repair_tns 100 -match_cell_footprint
+  repair_timing -hold -hold_margin 0.05 -setup_margin $setup_margin \
+    -max_buffer_percent $max_buffer_share -match_cell_footprint
+  detailed_placement
+  global_route -congestion_report_file $report_dir/7_global_route.repair_congestion.rpt -verbose
+  estimate_parasitics -global_routing
+} else {
+  global_route -start_incremental
+  repair_design {*}$design_repair
+  repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_share \
+    -repair_tns 100 -match_cell_footprint
+  repair_timing -hold -hold_margin 0.05 -setup_margin $setup_margin \
+    -max_buffer_percent $max_buffer_share -match_cell_footprint
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/7_global_route.repair_congestion.rpt
+}
 
 # ----------------------------------------------------------------
 #  Antennas

@@ -11,6 +11,13 @@ set threads    [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) :
 # Placement and repair have no random step; the router takes this seed
 set seed       42
 
+# Clock tree: each gate's own subtree (release 1.1), or the gates cloned
+# by location (runs/clock_tree.rst, section 6), built only when asked
+set clock_tree [expr {[info exists ::env(NEFTA_TREE)] ? $::env(NEFTA_TREE) : "gates"}]
+if {$clock_tree ni {gates clones}} {
+  error "NEFTA_TREE must be gates or clones, not $clock_tree"
+}
+
 # ----------------------------------------------------------------
 #  Kit views
 # ----------------------------------------------------------------
