@@ -90,18 +90,18 @@ F7   low      Section 4 gave 0.9 ns of SRAM input hold,    Section 4 gives 1.05 
               zone memory's A_DIN needs 1.05 ns.
 F8   low      The die's margins are 10.08, 9.92, 11.34     Section 11.1 states the margins.             make outline
               and 8.66 um, not 10 um on each side.
-C1   medium   The routed clock-leaf sizing tries a         A clock move is undone when the slew at      own ECO log of release 1.2
-              capture leaf two sizes down. A clone's       the clock pins it drives exceeds 150 ps      (8_2_eco.log), make clock-report
-              sg13g2_buf_4 as sg13g2_buf_1 gives eight     (flow/lib/eco_sizing.tcl).                   and the sign-off clocks check
+C1   medium   The routed clock-leaf sizing tries a         A clock move is undone when the slew at      second ECO stage of run U (six
+              capture leaf two sizes down. A clone's       the clock pins it drives exceeds 150 ps      moves undone at 0.166 to 0.233
+              sg13g2_buf_4 as sg13g2_buf_1 gives eight     (flow/lib/eco_sizing.tcl).                   ns), make clock-depth (141 ps)
               registers about 240 ps of slew at the
               slow corner, and only the Liberty limit of
               2.5 ns was checked.
-C2   low      The routed skew guard read the late          The limit is scaled by the 5% derate, and    own ECO log of release 1.2
-              arrival (5% over the midpoint skew) and      a move may keep a skew that is already       (8_2_eco.log)
+C2   low      The routed skew guard read the late          The limit is scaled by the 5% derate, and    second ECO stage of run U (late
+              arrival (5% over the midpoint skew) and      a move may keep a skew that is already       skew 0.232 ns, moves kept)
               undid every move once the skew was over      over it if it makes it no worse.
               300 ps, which would silently drop the
               setup gain of that stage.
-C3   low      The SRAM clock pins join the tree after      None; the join is measured by the tree       make clock-report of release 1.2
+C3   low      The SRAM clock pins join the tree after      None; the join is measured by the tree       make clock-report of run U
               the leaf balancing, and a far net's stub     stage's clock report (skew 0.207 ns in
               (up to about 80 fF) can delay that net's     run U) and by the routed clock report.
               other sinks by about 50 ps.

@@ -57,9 +57,16 @@ One item stands in signoff/pending, as listed below.
 Item                 Figure and cause
 ==================== ===========================================================
 pclk skew            0.524 ns against the 300 ps budget (own clock report);
-                     the late registers hang two buffer levels below their
-                     clock gates; three attempts in runs/clock_tree.rst
+                     both ends are gated branches, each below a subtree of its
+                     own; three attempts in runs/clock_tree.rst
 ==================== ===========================================================
+
+A fourth attempt, the tree with cloned clock gates of run U
+(runs/clock_tree.rst, section 6), met the budget at 0.221 ns but missed
+setup by 0.048 ns and hold by 0.006 ns at sign-off, so no release 1.2 was
+made from it. Release 1.1 stands, and the default flow builds it.
+``make TREE=clones`` builds the cloned-gate tree, whose netlist differs from
+release 1.1 in 772 clock gate clones, their leaf buffers and pads.
 
 4 Extra DRC rules
 =================

@@ -584,10 +584,11 @@ clearing a pointer that the pixel side has already read.
 
 Clock gates are sg13g2_slgcp_1 cells behind a wrapper (rtl/nefta_clock_gate.sv),
 one per pipeline stage and lane and per register bank. Their test enable is
-scan_en. In the layout every pclk gate is cloned by the location of its
-registers (section 10). A clone takes its gate's clock, enable and test
-enable, so a register sees the same gating and scan behaviour as in the
-RTL. Clones are named after their gate with the suffix _clone_N.
+scan_en. The tree with cloned gates of section 10.1, which is not
+released, clones every pclk gate by the location of its registers. A clone
+takes its gate's clock, enable and test enable, so a register sees the same
+gating and scan behaviour as in the RTL, and it is named after its gate
+with the suffix _clone_N.
 
 Full scan replaces every flop. Chain 7 holds the hclk domain, chains 0 to 6
 the pclk domain, split evenly and stitched by placement. No chain ends on the
@@ -609,30 +610,15 @@ are held within 300 ps of the mean arrival, and port budgets count from that
 mean. hclk enters on the north edge above the fabric interface and has a small
 tree of its own.
 
-Each pclk clock gate is cloned by location before the tree is built. Its
-registers are cut into groups of at most eight within 80 um (half
-perimeter), and each group gets a clone of the gate with an sg13g2_buf_4 at
-the group's centre, which drives the group's clock pins. Every clone then
-drives one buffer input and has the same delay, while the buffer's delay
-follows the size and spread of its group. The clone's clock pin is a sink
-of the tree like an ungated register's. The tree is built with the
-registers held off the clone nets, from sg13g2_buf_8 buffers up to 400 um
-apart under an sg13g2_buf_16 root, in clusters of at most eight sinks within
-60 um. Its root lands at the centre of the sinks in the middle band, so the
-root wire and the buffers on it form the trunk. Clock wires are routed on
-Metal4 and Metal5.
-
-The tree builder sees no delay through a clone and its buffer, so it leaves
-the ungated registers early. The ungated subtree therefore gets a common
-delay at its root, as far as its latest leaf allows, and every leaf whose
-registers still arrive more than 50 ps before the median of the clones'
-registers gets sg13g2_buf_2 pads at its clock input, one per pass, on
-parasitics estimated from placement. Each SRAM clock pin joins the net of
-the ungated tree whose arrival is nearest to 0.4 ns before the mean
-register arrival at the slow corner.
-
-The hclk tree is built by the tree builder alone, with each hclk gate's
-subtree below it.
+The tree builder places the pclk root buffer at the centre of the sinks,
+which lies in the middle band, so the wire from the west pin and the
+balancing buffers on it form the trunk. Tree buffers (sg13g2_buf_8 and
+sg13g2_buf_16) are spaced up to 400 um apart, and clock wires are routed on
+Metal4 and Metal5. Each clock gate drives a subtree of its own. A gated net
+that the builder leaves with more than eight sinks is split by location into
+groups of at most eight, each behind an sg13g2_buf_8. Each SRAM clock pin
+joins the net of the ungated tree whose arrival is nearest to 0.4 ns before
+the mean register arrival at the slow corner.
 
 The budgets of the pclk tree are given below. All apply at the slow
 corner. The sign-off command checks the clock-pin slew at the typical
@@ -661,6 +647,42 @@ an output port of its clock. This includes the zone memory's capture
 registers (zone_read_q), whose load enable depends on pix_in_valid and
 pix_in_de, so their clock arrival is charged to those ports' budgets like
 that of the P0 registers.
+
+10.1 Tree with cloned gates
+---------------------------
+
+A second tree was made to close the skew budget at its cause, and is built
+with ``make TREE=clones``. It is not released, because its routed block
+missed setup and hold (runs/clock_tree.rst, section 6).
+
+Each pclk clock gate is cloned by location before the tree is built. Its
+registers are cut into groups of at most eight within 80 um (half
+perimeter), and each group gets a clone of the gate with an sg13g2_buf_4 at
+the group's centre, which drives the group's clock pins. Every clone then
+drives one buffer input and has the same delay, while the buffer's delay
+follows the size and spread of its group. The clone's clock pin is a sink
+of the tree like an ungated register's. The tree is built with the
+registers held off the clone nets, from sg13g2_buf_8 buffers up to 400 um
+apart under an sg13g2_buf_16 root, in clusters of at most eight sinks within
+60 um. Its root lands at the centre of the sinks in the middle band, so the
+root wire and the buffers on it form the trunk. Clock wires are routed on
+Metal4 and Metal5.
+
+The tree builder sees no delay through a clone and its buffer, so it leaves
+the ungated registers early. The ungated subtree therefore gets a common
+delay at its root, as far as its latest leaf allows, and every leaf whose
+registers still arrive more than 50 ps before the median of the clones'
+registers gets sg13g2_buf_2 pads at its clock input, one per pass, on
+parasitics estimated from placement. Each SRAM clock pin joins the net of
+the ungated tree whose arrival is nearest to 0.4 ns before the mean
+register arrival at the slow corner.
+
+The hclk tree is built by the tree builder alone, with each hclk gate's
+subtree below it. In this flow the SRAM read registers are also fixed
+within 80 um of their SRAM outputs after global placement, the global-route
+repair runs on the first routes and routes the design again after it, and
+the routed clock moves are undone when they take the register skew over
+300 ps or a clock pin's slew over 150 ps.
 
 11 Floorplan and power
 ======================

@@ -58,6 +58,10 @@ S   828609a    SRAM output buffers,       GDS            +0.005   0.00   +0.03 0
                setup moves judged singly
 T   828609a    run S from a fresh clone,  GDS            +0.005   0.00   +0.03 0        0   0.926    routing,
                SIGNOFF PASS                                                                          release
+U   828609a    gates cloned by location,  GDS            -0.048   -0.09  -0.01 0        0   0.929    clock_tree,
+               read registers at their                                                               routing
+               SRAMs; skew 0.221 ns, not
+               released
 === ========== ========================== ============== ======== ====== ===== ======== === ======== ==============
 
 2 Records
@@ -70,8 +74,9 @@ T   828609a    run S from a fresh clone,  GDS            +0.005   0.00   +0.03 0
 * placement.rst: the placement runs, what bound timing in each and the RTL
   changes that followed, with the stage table of the last run.
 * clock_tree.rst: the clock tree trials on the run J placement and the
-  settings taken from them.
-* routing.rst: runs K, L, M, N, O, P, Q, R, S and T from the clock tree
+  settings taken from them, run T's tree read by register depth, and the
+  trials of the tree with cloned gates (V1 to V7) that led to run U.
+* routing.rst: runs K, L, M, N, O, P, Q, R, S, T and U from the clock tree
   to GDS, their sign-off runs and own checks, and the fixes between them.
 * zone_memory.rst: the zone memory's place, trial T0 against run O.
 * release.rst: the views, the release run and the extra DRC rules of

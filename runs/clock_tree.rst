@@ -187,12 +187,12 @@ one buffer input; the ungated subtree then gets a common delay at its root
 and, from V5 on, each early leaf gets sg13g2_buf_2 pads one pass at a time.
 sg13g2_buf_4 under the clones (V6) saves 7,700 um2 for 8 ps of skew.
 
-6.2 Fix
--------
+6.2 Run U
+---------
 
-Trial V7's settings are the clock stage of commit ea419d0
-(flow/nefta_pcu/clock.tcl), and run U builds them from a clean checkout.
-Its clock-tree stage, with the hold and setup repair done, read from make
+Trial V7's settings went into the clock stage of commit ea419d0, and run U
+built them from a clean checkout (runs/routing.rst, section 11). Its
+clock-tree stage, with the hold and setup repair done, read from make
 clock-report's script on placement estimates:
 
 .. code-block:: text
@@ -209,5 +209,20 @@ clock-report's script on placement estimates:
 That is within the trial limits of 250 ps of skew and 2.0 ns of insertion
 delay, with 117 ps of worst register clock-pin slew at the slow corner.
 The SRAM clock pins join the tree after the leaf balancing, and the stub to
-a far net can delay that net's other sinks by tens of picoseconds. The
-routed figures are in runs/routing.rst, section 11.
+a far net can delay that net's other sinks by tens of picoseconds.
+
+Routed, run U read 0.221 ns of register skew at the slow corner (1.473 to
+1.694 ns, mean 1.558 ns) and 141 ps of worst register clock-pin slew there
+(runs/clock_depth_U.txt),
+89.8 ps at the typical corner, and every own check passed. Its sign-off
+run missed setup by 0.048 ns at the slow corner and hold by 0.006 ns at the
+fast corner (runs/routing.rst, section 11), so the tree is not released:
+the default flow builds release 1.1's tree, and ``make TREE=clones`` builds
+this one. The depth counts still differ: a gated register sits at depth 8
+(clone and leaf buffer included), an ungated one at 9 to 11 behind the root
+delay and its pads, and the arrivals are balanced instead of the levels.
+The latest registers (1.69 ns) are the frame bus's first stage, ungated,
+at the north end of the channel; the earliest (1.47 ns) are gated ones of
+lane 1's blue knee stage and of the zone unit. The skew budget stays open in signoff/pending with release 1.1's
+figure. The block takes 3.6 mW more in the sustained workload (33.75
+against 30.14 mW), 2.1 mW of it in the clones and 1.1 mW in the tree.

@@ -16,8 +16,10 @@ This is release 1.1 of the block, from run T: one `make signoff` in a fresh
 clone at commit 1b62131 (flow of commit c627db1, RTL of commit 828609a),
 then `make views`. The sign-off command passes on it (SIGNOFF PASS). The
 design is still **not signed off**, because the project's own clock report
-misses the pclk skew budget (0.524 ns against 300 ps). Three attempts have
-not closed it, and it stands in signoff/pending (see Status).
+misses the pclk skew budget (0.524 ns against 300 ps), and it stands in
+signoff/pending (see Status). A fourth attempt, a tree with cloned clock
+gates (run U), met the budget at 0.221 ns but missed setup by 48 ps and hold
+by 6 ps at sign-off, so it is not released; `make TREE=clones` builds it.
 
 ![nefta_pcu of run T by unit: macros grey, flops of lane 0 blue, lane 1 green, zone unit orange, degamma points purple, frame bus red, fabric interface teal, other cells light grey; no wires or supply straps drawn](runs/layout_T.png)
 
@@ -46,9 +48,9 @@ own checks on one database.
 | Scan shift mode | met at 20 MHz | setup +4.727 ns, hold +0.029 ns | sign-off slack |
 | Stage slack, R, G and K stages | at most 2.5 ns, routed | +0.005 to +0.539 ns, every stage of both lanes met and none over 2.5 ns | make stage-table-routed (runs/stage_table_routed.txt) |
 | Cloned registers | fanout and slack before and after | 19 clones against 6 merged registers; the merged variant's global-route repair stopped (GRT-0228), so its figures are at the tree stage (run O) | runs/stage_table_clones.txt |
-| Clock skew | 300 ps between pclk registers at the slow corner | **0.524 ns**; insertion 1.656 ns mean, 1.897 ns latest (2.0 ns budget) | make clock-report |
+| Clock skew | 300 ps between pclk registers at the slow corner | **0.524 ns**; insertion 1.656 ns mean, 1.897 ns latest (2.0 ns budget); run U's cloned-gate tree, not released: 0.221 ns, 1.558 ns mean, 1.694 ns latest | make clock-report |
 | Port registers | within 300 ps of the mean arrival | 0.221 ns (pclk), 0.072 ns (hclk) | make clock-report |
-| Clock-pin slew | 150 ps at typical | 119.2 ps worst, no pin over | sign-off clocks |
+| Clock-pin slew | 150 ps, the tree built for it at the slow corner | 119.2 ps worst at typical, no pin over; 182 ps at the slow corner on a pclk register clock pin (run U: 89.8 and 141 ps) | sign-off clocks, make clock-depth |
 | Electrical | Liberty and SDC limits | no slew, capacitance or fanout pin over; worst SRAM output load 34.3 fF against 64 fF | sign-off electrical |
 | Cells | about 34,000 (estimate) | 55,662 logic cells, 71,023 placed cells (specification, section 11.1) | sign-off size, placement |
 | Macros | seven SRAMs, 390,000 um2 at least | seven, 390,111 um2 | sign-off goals |
@@ -104,7 +106,8 @@ Closed:
 
 Open, with its row in signoff/pending:
 
-- pclk register skew 0.524 ns at the slow corner against the 300 ps budget (best 0.484 ns in run O, 0.520 ns in runs Q and R). The late registers hang two buffer levels below their clock gates. Three attempts are recorded in runs/clock_tree.rst. The routed ECO's clock-leaf sizing, which delays capture edges on failing paths, moved it by 4 ps in run S.
+- pclk register skew 0.524 ns at the slow corner against the 300 ps budget in release 1.1 (0.484 ns in run O, 0.520 ns in runs Q and R). Read register by register (runs/clock_depth_T.txt), its ends are gated branches: the degamma points and the beat pipeline's output registers early, lane 1's red regamma capture and degamma select registers late, each gate with a subtree of its own that the tree builder balanced by guess and the stage then split. Three attempts with that structure are recorded in runs/clock_tree.rst, sections 1 to 4.
+- The fourth attempt, run U (runs/clock_tree.rst, section 6, and runs/routing.rst, section 11), clones each pclk gate by location, one clone and one sg13g2_buf_4 for each group of at most eight registers, pads the ungated leaves to the clones' median and fixes the SRAM read registers within 80 um of their pins. Routed, it read 0.221 ns of skew, 141 ps of register clock-pin slew at the slow corner, no SRAM output buffer needed, and every own check passed. The sign-off run failed on setup (-0.048 ns, lane 0's K1 blue stage) and hold (-0.006 ns at the fast corner, on an input of lane 0's red regamma SRAM), and the block took 33.75 mW against 30.14 mW. It is therefore not released, and `make signoff TREE=clones` rebuilds it.
 
 Setup at the slow corner is met by 5 ps and hold at the fast corner by
 29 ps. The sign-off configuration leaves out
@@ -113,9 +116,10 @@ the kit's extra DRC rules, as a release over 10,000 cells does;
 (runs/release.rst). Flat timing across a hierarchy does not apply, because
 the block is a single level.
 
-Not done: a clock tree that meets the skew budget; the read registers
-placed at their SRAM outputs by the placement itself, which the first ECO
-stage now makes up for with buffers.
+Not done: closing setup and hold on the cloned-gate tree, which would
+let it replace release 1.1's; in release 1.1 the read registers are still
+drawn from their SRAM outputs by placement, and the first ECO stage makes
+up for it with buffers.
 
 ## Using the repository
 
@@ -139,6 +143,11 @@ the outline and utilization, and the TopMetal2 check. It takes about two
 hours at 8 threads (run T: 54 minutes to the detailed route, 14 and 30
 minutes for the two ECO stages, 20 for the checks). A failing own check must stand in signoff/pending under
 its target's name.
+
+`make signoff TREE=clones` builds and checks the cloned-gate tree of the
+fourth skew attempt instead; every stage's command carries the setting, so
+no stage is shared with the default build. `make clock-depth` lists every
+pclk register with its tree depth, arrival, unit and gate.
 
 `make views` builds the hand-off views from the final database into
 build/views (GDS, abstract LEF, netlist and power netlist, Liberty and SPEF
