@@ -648,6 +648,85 @@ proc register_skew {} {
   return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
 }
 
+# Tree buffer that drives the clone above a clone's leaf buffer, or ""
+proc clone_parent {leaf} {
+  if {$leaf eq ""} {
+    return ""
+  }
+  set input [get_pins -quiet $leaf/A]
+  if {$input eq ""} {
+    return ""
+  }
+  set clone [driver_instance $input]
+  if {$clone eq "" || [get_name [get_lib_cells -of_objects [get_cells $clone]]] ne "sg13g2_slgcp_1"} {
+    return ""
+  }
+  return [clock_parent_of_pin [get_pins $clone/CLK]]
+}
+
+proc clock_parent_of_pin {pin} {
+  set parent [driver_instance $pin]
+  if {$parent eq "" || ![string match sg13g2_buf_* [get_name [get_lib_cells -of_objects [get_cells $parent]]]]} {
+    return ""
+  }
+  return $parent
+}
+
+# Hold at the fast corner: the cells of each path below the margin, its
+# launch register included, are tried one size down, and a move stays if
+# it raises that endpoint's hold slack and leaves setup, the other hold
+# paths and the electrical count no worse. Used with the cloned gates,
+# whose first ECO stage left one SRAM input 6 ps short after its reroute.
+proc size_hold {margin} {
+  set resized {}
+  set before [timing_figures slow]
+  puts [format "ECO hold start: WNS %.3f TNS %.3f hold WNS %.3f electrical %d" {*}$before]
+  foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 50 \
+                      -endpoint_path_count 1 -slack_max $margin -sort_by_slack] {
+    set end [$path_end pin]
+    set path [$path_end path]
+    set start [[$path start_path] pin]
+    set pins [lreverse [$path pins]]
+    set cells [list [$start instance]]
+    foreach pin [lrange $pins [expr {[lsearch $pins $start] + 1}] end] {
+      set inst [$pin instance]
+      if {$inst ne "NULL" && $inst ne [$end instance] && $inst ni $cells} {
+        lappend cells $inst
+      }
+    }
+    foreach inst $cells {
+      set base [hold_slack $end]
+      if {$base >= $margin} break
+      set cell [get_name [get_lib_cells -of_objects $inst]]
+      set masters [footprint_masters $cell]
+      set index [expr {[lsearch -exact $masters $cell] - 1}]
+      if {$index < 0} continue
+      set state [cell_state $inst]
+      if {![resize_cell $inst [lindex $masters $index]]} continue
+      set after [timing_figures slow]
+      set slack [hold_slack $end]
+      if {$slack > $base + 0.001 && [lindex $after 0] >= [lindex $before 0] && [lindex $after 1] >= [lindex $before 1] &&
+          [lindex $after 2] >= min([lindex $before 2], $slack) && [lindex $after 3] <= [lindex $before 3]} {
+        puts [format "ECO hold %s %s -> %s: endpoint hold %.3f ns, WNS %.3f TNS %.3f hold WNS %.3f" \
+          [get_full_name $inst] $cell [lindex $masters $index] $slack {*}[lrange $after 0 2]]
+        dict set resized [get_full_name $inst] 1
+        set before $after
+      } else {
+        set_cell_state $inst $state
+      }
+    }
+  }
+  return [dict keys $resized]
+}
+
+proc hold_slack {pin} {
+  set worst 1e30
+  foreach path_end [find_timing_paths -to $pin -path_delay min -scenes fast -group_path_count 1] {
+    set worst [sta::time_sta_ui [$path_end slack]]
+  }
+  return $worst
+}
+
 # Worst slew at the clock pins that a leaf drives, over the loaded corners
 proc leaf_slew {leaf} {
   set worst 0.0
@@ -701,6 +780,17 @@ proc size_clock_leaves {corner margin file} {
         set parent [clock_parent $launch_leaf]
         if {$parent ne ""} {
           lappend candidates [list $parent 1]
+        }
+      }
+    }
+    # With cloned gates a leaf buffer hangs below its clone, so the tree
+    # buffer that drives the clone's clock pin is tried too
+    if {$clock_tree eq "clones"} {
+      foreach candidate $candidates {
+        lassign $candidate leaf step
+        set parent [clone_parent $leaf]
+        if {$parent ne ""} {
+          lappend candidates [list $parent $step]
         }
       }
     }

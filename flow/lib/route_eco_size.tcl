@@ -55,7 +55,7 @@ set clock_pin_slew 0.165
 # sized by the timer's reading, each in place (flow/lib/eco_sizing.tcl).
 # Returns the number of changed cells.
 proc sizing_round {name} {
-  global report_dir setup_margin filler_cells clock_pin_slew
+  global report_dir setup_margin filler_cells clock_pin_slew clock_tree
   read_corner_parasitics $name
   set_max_transition -clock_path $clock_pin_slew [all_clocks]
   report_stage ${name}_routed
@@ -69,6 +69,9 @@ proc sizing_round {name} {
   size_setup slow $setup_margin 4 $report_dir/$name.paths.txt
   size_clock_leaves slow $setup_margin $report_dir/$name.clock.txt
   size_setup slow $setup_margin 2 $report_dir/$name.paths.txt
+  if {$clock_tree eq "clones"} {
+    size_hold 0.010
+  }
   report_stage ${name}_sized
   set changed [changed_cells $placed]
   set count [dict size $changed]
