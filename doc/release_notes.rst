@@ -63,8 +63,10 @@ pclk skew            0.524 ns against the 300 ps budget (own clock report);
 
 A fourth attempt, the tree with cloned clock gates of run U
 (runs/clock_tree.rst, section 6), met the budget at 0.221 ns but missed
-setup by 0.048 ns and hold by 0.006 ns at sign-off, so no release 1.2 was
-made from it. Release 1.1 stands, and the default flow builds it.
+setup by 0.048 ns and hold by 0.006 ns at sign-off. A changed second ECO
+stage, run by hand from its database (run V), passed every sign-off check
+but the record of release 1.1's figures. No release 1.2 was made, since
+that needs one clean build with its views and the extra DRC rules. Release 1.1 stands, and the default flow builds it.
 ``make TREE=clones`` builds the cloned-gate tree, whose netlist differs from
 release 1.1 in 772 clock gate clones, their leaf buffers and pads.
 

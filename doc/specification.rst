@@ -652,8 +652,9 @@ that of the P0 registers.
 ---------------------------
 
 A second tree was made to close the skew budget at its cause, and is built
-with ``make TREE=clones``. It is not released, because its routed block
-missed setup and hold (runs/clock_tree.rst, section 6).
+with ``make TREE=clones``. It is not released yet. Its first routed block
+missed setup and hold, and passed the sign-off checks once the second ECO
+stage was changed (runs/routing.rst, sections 11 and 12).
 
 Each pclk clock gate is cloned by location before the tree is built. Its
 registers are cut into groups of at most eight within 80 um (half
@@ -682,7 +683,8 @@ subtree below it. In this flow the SRAM read registers are also fixed
 within 80 um of their SRAM outputs after global placement, the global-route
 repair runs on the first routes and routes the design again after it, and
 the routed clock moves are undone when they take the register skew over
-300 ps or a clock pin's slew over 150 ps.
+300 ps or a clock pin's slew over 150 ps. The routed ECO also sizes the tree
+buffer above a clone, and sizes hold paths down at the fast corner.
 
 11 Floorplan and power
 ======================

@@ -62,6 +62,9 @@ U   828609a    gates cloned by location,  GDS            -0.048   -0.09  -0.01 0
                read registers at their                                                               routing
                SRAMs; skew 0.221 ns, not
                released
+V   828609a    run U's second ECO stage   GDS            +0.014   0.00   +0.00 0        0   0.929    routing
+               again, clone parents and
+               hold sized; not released
 === ========== ========================== ============== ======== ====== ===== ======== === ======== ==============
 
 2 Records

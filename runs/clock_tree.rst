@@ -216,7 +216,9 @@ Routed, run U read 0.221 ns of register skew at the slow corner (1.473 to
 (runs/clock_depth_U.txt),
 89.8 ps at the typical corner, and every own check passed. Its sign-off
 run missed setup by 0.048 ns at the slow corner and hold by 0.006 ns at the
-fast corner (runs/routing.rst, section 11), so the tree is not released:
+fast corner (runs/routing.rst, section 11). Its second ECO stage, changed
+and run again by hand (run V, section 12 there), closed both and kept the
+skew at 0.221 ns. The tree is not released yet:
 the default flow builds release 1.1's tree, and ``make TREE=clones`` builds
 this one. The depth counts still differ: a gated register sits at depth 8
 (clone and leaf buffer included), an ungated one at 9 to 11 behind the root
