@@ -28,7 +28,8 @@ Review findings      doc/design_review.rst (R1 to R11, S1 to S3, F1 to F8)
 Hand-off views       make views: GDS, LEF, netlist and power netlist, Liberty
                      and SPEF at the slow and the fast corner, SDC per mode
 Stage table          runs/stage_table_routed.txt (run T), with the clones
-                     before and after in runs/stage_table_clones.txt (run O)
+                     before and after in runs/stage_table_clones.txt (run
+                     T against the merged variant at the tree stage)
 Run records          runs/README.rst and the records it lists
 ==================== ===========================================================
 
