@@ -35,6 +35,15 @@ failed on the LEF without pix_out_valid, the slow SPEF without its first
 net, the SDC naming pix_out_rdy and the power netlist with one cell off
 VDD, as it must.
 
+Release 1.1 is still what the default flow builds. ``make gds`` in a fresh
+clone at commit 27dca10, where the cloned-gate tree became the TREE=clones
+setting, gave databases of stages 1_synth to 6_clock_tree and
+8_detail_route to 9_final (with the DEF and the netlist) byte for byte those
+of run T, and a GDS of the same digest (scripts/gds_digest.py,
+0d3ac169cfb20df6). As in runs S and T, the global-route database differs in
+its file but leads to the same detailed route. Later commits change only
+the flow's TREE=clones paths and documents.
+
 2 Release 1.1: release run
 ==========================
 

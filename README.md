@@ -93,6 +93,11 @@ corner went from -0.006 to +0.005 ns and the worst SRAM output load from
 64.08 to 34.3 fF (runs/routing.rst, section 9). Release 1.0 (run Q) is
 kept on record in runs/release.rst and doc/release_notes.rst.
 
+The default flow still builds release 1.1: `make gds` in a fresh clone at
+commit 27dca10 gave run T's databases byte for byte and a GDS of the same
+digest (runs/release.rst, section 1); later commits change only the
+TREE=clones paths and documents. The figures of the table are run T's.
+
 Closed:
 
 - the specification, the interface specification, the design review table (with the review of the upright zone memory, F1 to F8), the integration notes and the release notes (doc/);
