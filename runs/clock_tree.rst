@@ -121,8 +121,8 @@ its main rows are these:
 The ungated registers hang at depth 10 and 11 and spread over 0.204 ns. The
 gated ones hang at depth 6 to 10, because the tree builder gave each of the
 85 pclk gates a subtree of its own and padded the gates' inputs with delay
-buffers against the insertion delay it guessed for each subtree. The stage
-then split 13 gated nets behind 112 sg13g2_buf_8 after the builder had
+buffers against the insertion delay it estimated for each subtree. The
+stage then split gated nets behind 112 sg13g2_buf_8 after the builder had
 balanced them. The gates' registers spread over up to 1,616 um (the zone
 unit's position gate, 28 registers).
 
@@ -174,9 +174,9 @@ V7    V6 on run U's placement                  772     0.207     1.846 /   117  
 ===== ======================================== ======= ========= ========= ======== =========
 
 With its registers on a clone (V1), the tree builder puts two or three
-sg13g2_buf_16 under every clone that keeps two registers or more, 3,977 in
-all. With the registers held off (V2 and V3), it sees a clone's clock pin
-as a sink of no delay, so the ungated registers came 0.3 ns early, and the
+sg13g2_buf_16 under every clone that keeps two registers or more (3,977
+tree buffers in all). With the registers held off (V2 and V3), it sees a clone's clock pin
+as a sink of no delay, so the ungated registers came 0.2 to 0.3 ns early, and the
 clone's own delay followed its load (0.14 to 0.23 ns for one to four
 registers). A clone driving its registers directly is also too weak: four
 registers within 60 um took its slew to 190 ps at the slow corner, and one
@@ -212,19 +212,18 @@ The SRAM clock pins join the tree after the leaf balancing, and the stub to
 a far net can delay that net's other sinks by tens of picoseconds.
 
 Routed, run U read 0.221 ns of register skew at the slow corner (1.473 to
-1.694 ns, mean 1.558 ns) and 141 ps of worst register clock-pin slew there
-(runs/clock_depth_U.txt),
-89.8 ps at the typical corner, and every own check passed. Its sign-off
+1.694 ns, mean 1.558 ns), 141 ps of worst register clock-pin slew there
+(runs/clock_depth_U.txt) and 89.8 ps at the typical corner, and every own
+check passed. Its sign-off
 run missed setup by 0.048 ns at the slow corner and hold by 0.006 ns at the
 fast corner (runs/routing.rst, section 11). Its second ECO stage, changed
 and run again by hand (run V, section 12 there), closed both and kept the
-skew at 0.221 ns. The tree is not released yet:
-the default flow builds release 1.1's tree, and ``make TREE=clones`` builds
-this one. The depth counts still differ: a gated register sits at depth 8
+skew at 0.221 ns. The tree is not released yet: the default flow builds
+release 1.1's tree, and ``make TREE=clones`` builds this one. The depth counts still differ: a gated register sits at depth 8
 (clone and leaf buffer included), an ungated one at 9 to 11 behind the root
 delay and its pads, and the arrivals are balanced instead of the levels.
 The latest registers (1.69 ns) are the frame bus's first stage, ungated,
 at the north end of the channel; the earliest (1.47 ns) are gated ones of
-lane 1's blue knee stage and of the zone unit. The skew budget stays open in signoff/pending with release 1.1's
-figure. The block takes 3.6 mW more in the sustained workload (33.75
+lane 1's blue knee stage and of the zone unit. The skew budget stays open
+in signoff/pending with release 1.1's figure. The block takes 3.6 mW more in the sustained workload (33.75
 against 30.14 mW), 2.1 mW of it in the clones and 1.1 mW in the tree.

@@ -113,7 +113,7 @@ Closed:
 
 Open, with its row in signoff/pending:
 
-- pclk register skew 0.524 ns at the slow corner against the 300 ps budget in release 1.1 (0.484 ns in run O, 0.520 ns in runs Q and R). Read register by register (runs/clock_depth_T.txt), its ends are gated branches: the degamma points and the beat pipeline's output registers early, lane 1's red regamma capture and degamma select registers late, each gate with a subtree of its own that the tree builder balanced by guess and the stage then split. Three attempts with that structure are recorded in runs/clock_tree.rst, sections 1 to 4.
+- pclk register skew 0.524 ns at the slow corner against the 300 ps budget in release 1.1 (0.484 ns in run O, 0.520 ns in runs Q and R). Read register by register (runs/clock_depth_T.txt), its ends are gated branches: the degamma points and the beat pipeline's output registers early, lane 1's red regamma capture and degamma select registers late, each gate with a subtree of its own that the tree builder balanced on an estimate and the stage then split. Three attempts with that structure are recorded in runs/clock_tree.rst, sections 1 to 4.
 - The fourth attempt, run U (runs/clock_tree.rst, section 6, and runs/routing.rst, section 11), clones each pclk gate by location, one clone and one sg13g2_buf_4 for each group of at most eight registers, pads the ungated leaves to the clones' median and fixes the SRAM read registers within 80 um of their pins. Routed, it read 0.221 ns of skew, 141 ps of register clock-pin slew at the slow corner, no SRAM output buffer needed, and every own check passed. The sign-off run failed on setup (-0.048 ns, lane 0's K1 blue stage) and hold (-0.006 ns at the fast corner, on an input of lane 0's red regamma SRAM), and the block took 33.75 mW against 30.14 mW. The second ECO stage was then changed to size the tree buffer above a clone and to size hold paths down; run V, that stage run by hand from run U's first-ECO database with the own checks and `signoff run` by hand on its result, read +0.014 ns setup and +0.003 ns hold, and only the record check failed, since the power (33.76 against 30.14 mW) and the timed endpoints differ from release 1.1's record (runs/routing.rst, section 12). Run V is not one clean `make signoff`, and its views and extra DRC rules were not run, so it is not a release; `make signoff TREE=clones` rebuilds the flow it used.
 
 Setup at the slow corner is met by 5 ps and hold at the fast corner by
