@@ -10,10 +10,11 @@ export TMPDIR := /tmp
 
 OPENROAD := openroad -no_init -no_splash -threads 8 -exit
 
-# TREE=clones builds the clock tree with cloned gates of the fourth skew
-# attempt (runs/clock_tree.rst, section 6) instead of release 1.1's; the
-# setting is part of every stage's command, so no stage is shared
-TREE ?= gates
+# The clock tree: clones (the default) builds it with the cloned gates of
+# the fourth skew attempt (runs/clock_tree.rst, section 6); TREE=gates
+# builds release 1.1's tree. The setting is part of every stage's command,
+# so no stage is shared between the two
+TREE ?= clones
 ifeq ($(TREE),clones)
 OPENROAD := env NEFTA_TREE=clones $(OPENROAD)
 else ifneq ($(TREE),gates)

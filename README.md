@@ -21,7 +21,9 @@ signoff/pending (see Status). A fourth attempt, a tree with cloned clock
 gates (run U), met the budget at 0.221 ns but missed setup by 48 ps and hold
 by 6 ps at sign-off. With a changed second ECO stage, run again by hand from
 run U's database (run V), it passed every sign-off check but the record of
-release 1.1's figures. It is not released yet; `make TREE=clones` builds it.
+release 1.1's figures. It is not released yet. The default flow now builds
+this cloned-gate tree, and `make TREE=gates` builds
+release 1.1's.
 
 ![nefta_pcu of run T by unit: macros grey, flops of lane 0 blue, lane 1 green, zone unit orange, degamma points purple, frame bus red, fabric interface teal, other cells light grey; no wires or supply straps drawn](runs/layout_T.png)
 
@@ -93,10 +95,12 @@ corner went from -0.006 to +0.005 ns and the worst SRAM output load from
 64.08 to 34.3 fF (runs/routing.rst, section 9). Release 1.0 (run Q) is
 kept on record in runs/release.rst and doc/release_notes.rst.
 
-The default flow still builds release 1.1: `make gds` in a fresh clone at
-commit 27dca10 gave run T's databases byte for byte and a GDS of the same
-digest (runs/release.rst, section 1); later commits change only the
-TREE=clones paths and documents. The figures of the table are run T's.
+Release 1.1 is built at its commit, or with `make TREE=gates`: `make gds`
+in a fresh clone at commit 27dca10, whose default was then release 1.1's
+tree, gave run T's databases byte for byte and a GDS of the same digest
+(runs/release.rst, section 1). Later commits changed the ECO stage only on
+the cloned-gate paths; `make TREE=gates` has not been rebuilt since. The
+figures of the table are run T's.
 
 Closed:
 
@@ -114,7 +118,7 @@ Closed:
 Open, with its row in signoff/pending:
 
 - pclk register skew 0.524 ns at the slow corner against the 300 ps budget in release 1.1 (0.484 ns in run O, 0.520 ns in runs Q and R). Read register by register (runs/clock_depth_T.txt), its ends are gated branches: the degamma points and the beat pipeline's output registers early, lane 1's red regamma capture and degamma select registers late, each gate with a subtree of its own that the tree builder balanced on an estimate and the stage then split. Three attempts with that structure are recorded in runs/clock_tree.rst, sections 1 to 4.
-- The fourth attempt, run U (runs/clock_tree.rst, section 6, and runs/routing.rst, section 11), clones each pclk gate by location, one clone and one sg13g2_buf_4 for each group of at most eight registers, pads the ungated leaves to the clones' median and fixes the SRAM read registers within 80 um of their pins. Routed, it read 0.221 ns of skew, 141 ps of register clock-pin slew at the slow corner, no SRAM output buffer needed, and every own check passed. The sign-off run failed on setup (-0.048 ns, lane 0's K1 blue stage) and hold (-0.006 ns at the fast corner, on an input of lane 0's red regamma SRAM), and the block took 33.75 mW against 30.14 mW. The second ECO stage was then changed to size the tree buffer above a clone and to size hold paths down; run V, that stage run by hand from run U's first-ECO database with the own checks and `signoff run` by hand on its result, read +0.014 ns setup and +0.003 ns hold, and only the record check failed, since the power (33.76 against 30.14 mW) and the timed endpoints differ from release 1.1's record (runs/routing.rst, section 12). Run V is not one clean `make signoff`, and its views and extra DRC rules were not run, so it is not a release; `make signoff TREE=clones` rebuilds the flow it used.
+- The fourth attempt, run U (runs/clock_tree.rst, section 6, and runs/routing.rst, section 11), clones each pclk gate by location, one clone and one sg13g2_buf_4 for each group of at most eight registers, pads the ungated leaves to the clones' median and fixes the SRAM read registers within 80 um of their pins. Routed, it read 0.221 ns of skew, 141 ps of register clock-pin slew at the slow corner, no SRAM output buffer needed, and every own check passed. The sign-off run failed on setup (-0.048 ns, lane 0's K1 blue stage) and hold (-0.006 ns at the fast corner, on an input of lane 0's red regamma SRAM), and the block took 33.75 mW against 30.14 mW. The second ECO stage was then changed to size the tree buffer above a clone and to size hold paths down; run V, that stage run by hand from run U's first-ECO database with the own checks and `signoff run` by hand on its result, read +0.014 ns setup and +0.003 ns hold, and only the record check failed, since the power (33.76 against 30.14 mW) and the timed endpoints differ from release 1.1's record (runs/routing.rst, section 12). Run V is not one clean `make signoff`, and its views and extra DRC rules were not run, so it is not a release; `make signoff` now rebuilds the flow it used.
 
 Setup at the slow corner is met by 5 ps and hold at the fast corner by
 29 ps. The sign-off configuration leaves out
@@ -123,7 +127,7 @@ the kit's extra DRC rules, as a release over 10,000 cells does;
 (runs/release.rst). Flat timing across a hierarchy does not apply, because
 the block is a single level.
 
-Not done: release 1.2 from one clean `make signoff TREE=clones`, with its
+Not done: release 1.2 from one clean `make signoff` of the cloned-gate tree, with its
 views, the extra DRC rules and `--release`, which would replace release
 1.1; in release 1.1 the read registers are still
 drawn from their SRAM outputs by placement, and the first ECO stage makes
@@ -152,9 +156,10 @@ hours at 8 threads (run T: 54 minutes to the detailed route, 14 and 30
 minutes for the two ECO stages, 20 for the checks). A failing own check must stand in signoff/pending under
 its target's name.
 
-`make signoff TREE=clones` builds and checks the cloned-gate tree of the
-fourth skew attempt instead; every stage's command carries the setting, so
-no stage is shared with the default build. `make clock-depth` lists every
+The default flow builds the cloned-gate tree of the fourth skew attempt;
+`make signoff TREE=gates` builds and checks release 1.1's tree instead.
+Every stage's command carries the setting, so no stage is shared between
+the two. `make clock-depth` lists every
 pclk register with its tree depth, arrival, unit and gate.
 
 `make views` builds the hand-off views from the final database into
