@@ -134,4 +134,7 @@ between registers under different clones, the scaling of the balanced
 leaves from the slow to the fast corner, the OCV on the unshared clock
 path, the reach of the SRAM lead, the grouping limits and the clone names
 were worked through and held. Power and the routed insertion delay were
-left to the release run.
+left to the release run: run W (release 1.2) read 33.76 mW in the
+sustained workload, against 30.14 mW for release 1.1, and 1.558 ns mean
+and 1.694 ns latest pclk insertion at the slow corner, within the 2.0 ns
+budget.

@@ -6,7 +6,87 @@
 Nefta-PCU release notes
 =========================
 
-1 Release 1.1
+1 Release 1.2
+=============
+
+Release 1.2 of nefta_pcu is the routed block of run W: RTL of commit
+828609a and the cloned-gate clock tree, built by ``make signoff`` in a
+fresh clone at commit 57902e8, where that tree became the default flow,
+and written out by ``make views``. The sign-off command passes on it in
+the record and the release run (SIGNOFF PASS), every own check passes,
+including the clock report, and signoff/pending is empty. Release 1.1
+(run T) is replaced; its notes follow in section 6.
+
+The release holds the items listed below.
+
+==================== ===========================================================
+Item                 Content
+==================== ===========================================================
+Specification        doc/specification.rst, doc/interface.rst
+Integration notes    doc/integration.rst
+Review findings      doc/design_review.rst (R1 to R11, S1 to S3, F1 to F8,
+                     C1 to C4)
+Hand-off views       make views: GDS, LEF, netlist and power netlist, Liberty
+                     and SPEF at the slow and the fast corner, SDC per mode
+Stage table          runs/stage_table_routed.txt (run W), with the clones
+                     before and after in runs/stage_table_clones.txt (run
+                     W against the merged variant at the tree stage)
+Run records          runs/README.rst and the records it lists
+==================== ===========================================================
+
+2 Changes since release 1.1
+===========================
+
+* Each pclk clock gate is cloned by location before the tree is built: the
+  85 pclk gates got 772 clones (97 gate cells became 869), each clone
+  driving at most eight registers through one sg13g2_buf_4, and the ungated leaves are delayed to the
+  clones' median by a root delay and sg13g2_buf_2 pads (specification,
+  section 10). The pclk register skew at the slow corner went from 0.524
+  ns to 0.221 ns, within the 300 ps budget, the insertion delay from 1.656
+  ns mean and 1.897 ns latest to 1.558 ns and 1.694 ns, and the worst
+  register clock-pin slew at the slow corner from 182 ps to 141 ps.
+* The SRAM read registers are fixed within 80 um of their SRAM outputs
+  after global placement. The first ECO stage found no SRAM output with a
+  load over 150 um away and added no buffer (42 in release 1.1); the worst
+  SRAM output load went from 34.3 fF to 26.6 fF.
+* The global-route repair routes the design again after it, the routed
+  clock moves are undone when they take the register skew over 300 ps or a
+  clock pin's slew over 150 ps, and the second ECO stage sizes the tree
+  buffer above a clone and sizes fast-corner hold paths down.
+* Setup at the slow corner went from +0.005 ns to +0.014 ns. Hold at the
+  fast corner went from +0.029 ns to +0.003 ns, at the typical corner from
+  +0.055 ns to +0.020 ns and at the slow corner from +0.079 ns to +0.036
+  ns, each on lane 0's red regamma SRAM input A_DIN[26].
+* The power in the sustained workload went from 30.14 mW to 33.76 mW: 2.08
+  mW in the clones, 1.14 mW in the tree cells and 0.39 mW in the rest.
+* The pins, floorplan, outline, grid and RTL are those of release 1.1.
+  ``make TREE=gates`` builds release 1.1's tree.
+
+3 Open items
+============
+
+signoff/pending is empty. Hold at the fast corner is met by 3 ps, after
+the sign-off's 50 ps of hold uncertainty, on the write data of lane 0's
+red regamma SRAM (regamma_data[26] to A_DIN[26]). It is met and thin: a
+change to that path's routing can break it.
+
+4 Extra DRC rules
+=================
+
+The kit's extra DRC rules ran to the end on run W's GDS: 862 rules, no
+marker, 7,064 s (runs/release.rst, section 3). The SRAMs are black boxes
+to the deck, and density was not checked.
+
+5 Not run
+=========
+
+* A routed run of the clone variant: its global-route repair stopped with
+  GRT-0228, so its stage table is taken at the tree stage.
+* A typical-corner Liberty model, a shift-mode Liberty model and a
+  chip-level placement of the LEF.
+* Metal density, current density, capture-mode timing and fault coverage.
+
+6 Release 1.1
 =============
 
 Release 1.1 of nefta_pcu is the routed block of run T: RTL of commit
@@ -14,8 +94,8 @@ Release 1.1 of nefta_pcu is the routed block of run T: RTL of commit
 clone at commit 1b62131 and written out by ``make views``. The sign-off
 command passes on it, in the plain, the record and the release run
 (SIGNOFF PASS). It is not signed off, because the project's own clock
-report misses the pclk skew budget (section 3). Release 1.0 (run Q) is
-replaced; its notes follow in section 6.
+report misses the pclk skew budget (section 6.2). It is replaced by
+release 1.2, and release 1.0's notes follow in section 7.
 
 The release holds the items listed below.
 
@@ -33,8 +113,8 @@ Stage table          runs/stage_table_routed.txt (run T), with the clones
 Run records          runs/README.rst and the records it lists
 ==================== ===========================================================
 
-2 Changes since release 1.0
-===========================
+6.1 Changes since release 1.0
+-----------------------------
 
 * The first ECO stage puts an sg13g2_buf_4 beside each SRAM output whose
   farthest load lies more than 150 um away (42 outputs), ahead of its full
@@ -49,8 +129,8 @@ Run records          runs/README.rst and the records it lists
   fast corner went from +0.038 ns to +0.029 ns (runs/routing.rst,
   sections 9 and 10).
 
-3 Open items
-============
+6.2 Open items of release 1.1
+-----------------------------
 
 One item stands in signoff/pending, as listed below.
 
@@ -62,32 +142,14 @@ pclk skew            0.524 ns against the 300 ps budget (own clock report);
                      own; three attempts in runs/clock_tree.rst
 ==================== ===========================================================
 
-A fourth attempt, the tree with cloned clock gates of run U
-(runs/clock_tree.rst, section 6), met the budget at 0.221 ns but missed
-setup by 0.048 ns and hold by 0.006 ns at sign-off. A changed second ECO
-stage, run by hand from its database (run V), passed every sign-off check
-but the record of release 1.1's figures. No release 1.2 was made, since
-that needs one clean build with its views and the extra DRC rules. Release 1.1 stands, and the default flow builds it.
-``make TREE=clones`` builds the cloned-gate tree, whose netlist differs from
-release 1.1 in 772 clock gate clones, their leaf buffers and pads.
-
-4 Extra DRC rules
-=================
+6.3 Extra DRC rules of release 1.1
+----------------------------------
 
 The kit's extra DRC rules ran to the end on run T's GDS: 862 rules, no
-marker, 6,825 s (runs/release.rst, section 3). They gave the same on run
+marker, 6,825 s (runs/release.rst, section 6). They gave the same on run
 S's GDS, which holds the same layout.
 
-5 Not run
-=========
-
-* A routed run of the clone variant: its global-route repair stopped with
-  GRT-0228, so its stage table is taken at the tree stage.
-* A typical-corner Liberty model, a shift-mode Liberty model and a
-  chip-level placement of the LEF.
-* Metal density, current density, capture-mode timing and fault coverage.
-
-6 Release 1.0
+7 Release 1.0
 =============
 
 Release 1.0 of nefta_pcu is the routed block of run Q: RTL of commit
@@ -115,7 +177,7 @@ Stage table          runs/stage_table_routed.txt as of commit 1b22a64 (run Q),
 Run records          runs/README.rst and the records it lists
 ==================== ===========================================================
 
-6.1 Changes since run P
+7.1 Changes since run P
 -----------------------
 
 * The routed ECO is split in two stages. Stage 8_1_eco repairs on the
@@ -129,7 +191,7 @@ Run records          runs/README.rst and the records it lists
 * Antennas, the SRAM input slews and the clock-pin slew, open in run P,
   are met; setup at the slow corner went from -0.092 ns to -0.074 ns.
 
-6.2 Open items of release 1.0
+7.2 Open items of release 1.0
 -----------------------------
 
 Each open item stands in signoff/pending with its figure and cause, as
@@ -148,9 +210,9 @@ SRAM output load     A_DOUT[9] of lane 1's red regamma SRAM, 64.08 fF against
 pclk skew            0.520 ns against the 300 ps budget (own clock report)
 ==================== ===========================================================
 
-6.3 Extra DRC rules of release 1.0
+7.3 Extra DRC rules of release 1.0
 ----------------------------------
 
 The kit's extra DRC rules ran to the end on run Q's GDS: 862 rules, no
-marker, 7,015 s (runs/release.rst, section 6), as they did on the GDS of
+marker, 7,015 s (runs/release.rst, section 9), as they did on the GDS of
 runs O and P.

@@ -584,8 +584,8 @@ clearing a pointer that the pixel side has already read.
 
 Clock gates are sg13g2_slgcp_1 cells behind a wrapper (rtl/nefta_clock_gate.sv),
 one per pipeline stage and lane and per register bank. Their test enable is
-scan_en. The tree with cloned gates of section 10.1, which is not
-released, clones every pclk gate by the location of its registers. A clone
+scan_en. The pclk tree of section 10 clones every pclk gate by the
+location of its registers. A clone
 takes its gate's clock, enable and test enable, so a register sees the same
 gating and scan behaviour as in the RTL, and it is named after its gate
 with the suffix _clone_N.
@@ -610,15 +610,35 @@ are held within 300 ps of the mean arrival, and port budgets count from that
 mean. hclk enters on the north edge above the fabric interface and has a small
 tree of its own.
 
-The tree builder places the pclk root buffer at the centre of the sinks,
-which lies in the middle band, so the wire from the west pin and the
-balancing buffers on it form the trunk. Tree buffers (sg13g2_buf_8 and
-sg13g2_buf_16) are spaced up to 400 um apart, and clock wires are routed on
-Metal4 and Metal5. Each clock gate drives a subtree of its own. A gated net
-that the builder leaves with more than eight sinks is split by location into
-groups of at most eight, each behind an sg13g2_buf_8. Each SRAM clock pin
-joins the net of the ungated tree whose arrival is nearest to 0.4 ns before
-the mean register arrival at the slow corner.
+Each pclk clock gate is cloned by location before the tree is built (release
+1.2). Its registers are cut into groups of at most eight within 80 um (half
+perimeter), and each group gets a clone of the gate with an sg13g2_buf_4 at
+the group's centre, which drives the group's clock pins. Every clone then
+drives one buffer input and has the same delay, while the buffer's delay
+follows the size and spread of its group. The clone's clock pin is a sink of
+the tree like an ungated register's. The tree is built with the registers
+held off the clone nets, from sg13g2_buf_8 buffers up to 400 um apart under
+an sg13g2_buf_16 root, in clusters of at most eight sinks within 60 um. Its
+root lands at the centre of the sinks in the middle band, so the root wire
+and the buffers on it form the trunk. Clock wires are routed on Metal4 and
+Metal5.
+
+The tree builder sees no delay through a clone and its buffer, so it leaves
+the ungated registers early. The ungated subtree therefore gets a common
+delay at its root, as far as its latest leaf allows, and every leaf whose
+registers still arrive more than 50 ps before the median of the clones'
+registers gets sg13g2_buf_2 pads at its clock input, one per pass, on
+parasitics estimated from placement. Each SRAM clock pin joins the net of
+the ungated tree whose arrival is nearest to 0.4 ns before the mean
+register arrival at the slow corner.
+
+The hclk tree is built by the tree builder alone, with each hclk gate's
+subtree below it. In this flow the SRAM read registers are also fixed
+within 80 um of their SRAM outputs after global placement, the global-route
+repair runs on the first routes and routes the design again after it, and
+the routed clock moves are undone when they take the register skew over
+300 ps or a clock pin's slew over 150 ps. The routed ECO also sizes the tree
+buffer above a clone, and sizes hold paths down at the fast corner.
 
 The budgets of the pclk tree are given below. All apply at the slow
 corner. The sign-off command checks the clock-pin slew at the typical
@@ -648,43 +668,22 @@ registers (zone_read_q), whose load enable depends on pix_in_valid and
 pix_in_de, so their clock arrival is charged to those ports' budgets like
 that of the P0 registers.
 
-10.1 Tree with cloned gates
----------------------------
+10.1 Release 1.1's tree
+-----------------------
 
-A second tree was made to close the skew budget at its cause, and is built
-with ``make TREE=clones``. It is not released yet. Its first routed block
-missed setup and hold, and passed the sign-off checks once the second ECO
-stage was changed (runs/routing.rst, sections 11 and 12).
-
-Each pclk clock gate is cloned by location before the tree is built. Its
-registers are cut into groups of at most eight within 80 um (half
-perimeter), and each group gets a clone of the gate with an sg13g2_buf_4 at
-the group's centre, which drives the group's clock pins. Every clone then
-drives one buffer input and has the same delay, while the buffer's delay
-follows the size and spread of its group. The clone's clock pin is a sink
-of the tree like an ungated register's. The tree is built with the
-registers held off the clone nets, from sg13g2_buf_8 buffers up to 400 um
-apart under an sg13g2_buf_16 root, in clusters of at most eight sinks within
-60 um. Its root lands at the centre of the sinks in the middle band, so the
-root wire and the buffers on it form the trunk. Clock wires are routed on
-Metal4 and Metal5.
-
-The tree builder sees no delay through a clone and its buffer, so it leaves
-the ungated registers early. The ungated subtree therefore gets a common
-delay at its root, as far as its latest leaf allows, and every leaf whose
-registers still arrive more than 50 ps before the median of the clones'
-registers gets sg13g2_buf_2 pads at its clock input, one per pass, on
-parasitics estimated from placement. Each SRAM clock pin joins the net of
-the ungated tree whose arrival is nearest to 0.4 ns before the mean
-register arrival at the slow corner.
-
-The hclk tree is built by the tree builder alone, with each hclk gate's
-subtree below it. In this flow the SRAM read registers are also fixed
-within 80 um of their SRAM outputs after global placement, the global-route
-repair runs on the first routes and routes the design again after it, and
-the routed clock moves are undone when they take the register skew over
-300 ps or a clock pin's slew over 150 ps. The routed ECO also sizes the tree
-buffer above a clone, and sizes hold paths down at the fast corner.
+Release 1.1 was built without clones (``make TREE=gates`` builds it). The
+tree builder places the pclk root buffer at the centre of the sinks, which
+lies in the middle band, so the wire from the west pin and the balancing
+buffers on it form the trunk. Tree buffers (sg13g2_buf_8 and sg13g2_buf_16)
+are spaced up to 400 um apart, and clock wires are routed on Metal4 and
+Metal5. Each clock gate drives a subtree of its own. A gated net that the
+builder leaves with more than eight sinks is split by location into groups
+of at most eight, each behind an sg13g2_buf_8. Each SRAM clock pin joins the
+net of the ungated tree whose arrival is nearest to 0.4 ns before the mean
+register arrival at the slow corner. Its pclk register skew was 0.524 ns at
+the slow corner, over the budget, because a gated register hung two buffer
+levels below its gate and an ungated one a single leaf below the trunk
+(runs/clock_tree.rst, sections 1 to 5).
 
 11 Floorplan and power
 ======================
@@ -796,7 +795,7 @@ so its Metal4 supply pins lie across the TopMetal1 straps and meet them in
 via stacks without Metal5 straps. No shape is drawn on TopMetal2, which
 belongs to the chip. Static IR drop stays within 3% per rail with the supply
 fed at the crossings of the chip's TopMetal2 straps. The grid as built drops
-0.068% on VDD and 0.069% on VSS (run T, make signoff).
+0.070% on VDD and 0.074% on VSS (run W, make signoff).
 
 For the IR check the chip's TopMetal2 straps are taken as horizontal, one of
 each net every 100 um. The first VDD strap lies 50 um above the lower core

@@ -65,6 +65,9 @@ U   828609a    gates cloned by location,  GDS            -0.048   -0.09  -0.01 0
 V   828609a    run U's second ECO stage   GDS            +0.014   0.00   +0.00 0        0   0.929    routing
                again, clone parents and
                hold sized; not released
+W   828609a    runs U and V from a fresh  GDS            +0.014   0.00   +0.00 0        0   0.929    routing,
+               clone; SIGNOFF PASS,                                                                  clock_tree,
+               release 1.2                                                                           release
 === ========== ========================== ============== ======== ====== ===== ======== === ======== ==============
 
 2 Records
@@ -78,13 +81,14 @@ V   828609a    run U's second ECO stage   GDS            +0.014   0.00   +0.00 0
   changes that followed, with the stage table of the last run.
 * clock_tree.rst: the clock tree trials on the run J placement and the
   settings taken from them, run T's tree read by register depth, and the
-  trials of the tree with cloned gates (V1 to V7) that led to run U.
-* routing.rst: runs K, L, M, N, O, P, Q, R, S, T and U from the clock tree
+  trials of the tree with cloned gates (V1 to V7) that led to run U, and
+  release 1.2's tree (run W).
+* routing.rst: runs K, L, M, N, O, P, Q, R, S, T, U, V and W from the clock tree
   to GDS, their sign-off runs and own checks, and the fixes between them.
 * zone_memory.rst: the zone memory's place, trial T0 against run O.
 * release.rst: the views, the release run and the extra DRC rules of
-  release 1.1 (run T) and release 1.0 (run Q), with the earlier candidates
-  of runs O and P.
+  release 1.2 (run W), release 1.1 (run T) and release 1.0 (run Q), with
+  the earlier candidates of runs O and P.
 
 Run K's hold figure is at the slow corner, where its beat-pipe clock arrived
 late; its overflow is that of the second global route (the first overflowed
@@ -103,5 +107,11 @@ is ``make signoff`` in run Q's clone with the flow of commit 8246100
 commit c627db1 in a clone that held a copy of run R's build, so that it
 began at the first ECO stage (section 9). Run T is ``make signoff`` in a
 fresh clone at commit 1b62131, whose flow is that of run S, and is release
-1.1 (section 10); runs/layout_T.png and runs/stage_table_routed.txt come
-from run T, and runs/signoff.csv holds its recorded sign-off figures.
+1.1 (section 10); runs/layout_T.png comes from run T. Runs U and V are
+the cloned-gate tree (runs/routing.rst, sections 11 and 12; run V's second
+ECO stage was run by hand from run U's database). Run W is ``make
+signoff`` in a fresh clone at commit 57902e8, whose default flow is that
+tree, and is release 1.2 (section 13); runs/layout_W.png,
+runs/stage_table_routed.txt, runs/stage_table_clones.txt and
+runs/clock_depth_W.txt come from run W, and runs/signoff.csv holds its
+recorded sign-off figures.

@@ -218,12 +218,43 @@ check passed. Its sign-off
 run missed setup by 0.048 ns at the slow corner and hold by 0.006 ns at the
 fast corner (runs/routing.rst, section 11). Its second ECO stage, changed
 and run again by hand (run V, section 12 there), closed both and kept the
-skew at 0.221 ns. The tree is not released yet: the default flow builds
-release 1.1's tree, and ``make TREE=clones`` builds this one. The depth counts still differ: a gated register sits at depth 8
-(clone and leaf buffer included), an ungated one at 9 to 11 behind the root
+skew at 0.221 ns. The depth counts still differ: a gated register sits at
+depth 8 (clone and leaf buffer included), an ungated one at 9 to 11 behind the root
 delay and its pads, and the arrivals are balanced instead of the levels.
 The latest registers (1.69 ns) are the frame bus's first stage, ungated,
 at the north end of the channel; the earliest (1.47 ns) are gated ones of
-lane 1's blue knee stage and of the zone unit. The skew budget stays open
-in signoff/pending with release 1.1's figure. The block takes 3.6 mW more in the sustained workload (33.75
-against 30.14 mW), 2.1 mW of it in the clones and 1.1 mW in the tree.
+lane 1's blue knee stage and of the zone unit. The block takes 3.6 mW
+more in the sustained workload (33.75 against 30.14 mW), 2.1 mW of it in
+the clones and 1.1 mW in the tree.
+
+6.3 Release 1.2 (run W)
+-----------------------
+
+Run W, a clean ``make signoff`` of the cloned-gate flow at commit 57902e8,
+where it became the default (runs/routing.rst, section 13), built run U's
+tree byte for byte and ended with run V's second ECO stage. Its clock
+report at the slow corner read 0.221 ns of pclk register skew (1.473 to
+1.694 ns, mean 1.558 ns), the SRAM clock pins 0.323 to 0.448 ns ahead of
+the register mean and the farthest port register 0.136 ns from it; at the
+fast corner 0.087 ns of skew (mean 0.652 ns). Register clock-pin slew was
+141 ps worst at the slow corner and 90.3 ps at the typical corner, which
+the sign-off checks. Its tree by depth (runs/clock_depth_W.txt):
+
+.. code-block:: text
+
+                               count      min     mean      max   spread
+   all registers                3859    1.473    1.558    1.694    0.221
+   depth 8 gated                3440    1.473    1.557    1.637    0.164
+   depth 9 ungated                97    1.484    1.498    1.551    0.067
+   depth 9 gated                  33    1.585    1.623    1.654    0.069
+   depth 10 ungated              268    1.539    1.587    1.694    0.155
+   depth 11 ungated               21    1.658    1.673    1.690    0.032
+
+Against release 1.1 (section 5) the gated registers went from depths 6 to
+10 to depths 8 and 9, and their spread from 0.294 ns at depth 9 to 0.164
+ns at depth 8; 33 gated registers under 19 clones sit one level deeper, at
+depth 9 (run U had the same count), which was not traced. The ungated
+registers still sit one to three levels deeper than the gated ones, behind
+the root delay and the pads, and the latest (1.69 ns) are again the frame
+bus's first stage at the north end of the channel. Run W is release 1.2,
+and the clock report's row left signoff/pending with it.

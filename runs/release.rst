@@ -2,11 +2,88 @@
 ..  release.rst  Releases of nefta_pcu: views and release checks
 .. ================================================================
 
-==================================================
-Run record: releases 1.1 (run T) and 1.0 (run Q)
-==================================================
+================================================================
+Run record: releases 1.2 (run W), 1.1 (run T) and 1.0 (run Q)
+================================================================
 
-1 Release 1.1: database and views
+1 Release 1.2: database and views
+=================================
+
+Release 1.2 is the routed database of run W, made by ``make signoff`` in a
+fresh clone at commit 57902e8, whose default flow is the cloned-gate clock
+tree (runs/routing.rst, section 13). Its GDS has the sha256 prefix
+e431aaddd05088cd and the date-free digest f11069864d1bfe63
+(scripts/gds_digest.py). After runs/signoff.csv and signoff/pending of
+the release were committed (commit 53dd000) and pulled into the same
+clone, which changes no stage input, ``make views check-views
+check-views-fault`` ran there with 3 threads for its OpenROAD sessions
+(its own VIEW_OPENROAD setting). The manifest names commit 53dd000, with
+no local change. ``make check-views`` printed:
+
+.. code-block:: text
+
+   block: macro nefta_pcu, CLASS BLOCK, 1954.88 x 1312.76 um
+   block: 557 signal pins at the outline, shapes by layer: Metal2 201 Metal4 200 Metal3 156
+   block: nefta_pcu_slow.lib, 559 pins, 559 as in nefta_pcu.lef
+   slow func: nefta_pcu_slow.spef annotates every driver with a load, 259 drivers without load
+   slow func: nefta_pcu_func.sdc read, setup WNS 0.014 ns, hold WNS 0.036 ns
+   fast func: nefta_pcu_func.sdc read, setup WNS 2.427 ns, hold WNS 0.003 ns
+   slow shift: nefta_pcu_shift.sdc read, setup WNS 4.758 ns, hold WNS 0.036 ns
+   fast shift: nefta_pcu_shift.sdc read, setup WNS 6.375 ns, hold WNS 0.003 ns
+   read_views: nefta_pcu_power.v, 72206 instances, each on VDD (VDD,VDD!,VDDARRAY!) and VSS (VSS,VSS!)
+
+The read-back gives the sign-off's slow setup (+0.014 ns) and fast hold
+(+0.003 ns). ``make check-views-fault`` ended without error: the
+read-back failed on the LEF without pix_out_valid, the slow SPEF without
+its first net, the SDC naming pix_out_rdy and the power netlist with one
+cell off VDD, as it must. A first ``make views`` in the same clone, before
+that commit, read back the same figures; its manifest named commit 57902e8
+as changed locally (signoff/pending emptied), and it was written again.
+
+2 Release 1.2: release run
+==========================
+
+The sign-off command ran three times on run W's database. ``make
+signoff`` ran it plainly: 29 checks passed and the record failed, since
+runs/signoff.csv held release 1.1's figures:
+
+.. code-block:: text
+
+   FAIL  record       16 of 18 items passed, 0 s
+           fail power_mw: 33.755, recorded as 30.14 (within 0.603)
+           fail timed_endpoints: 23734, recorded as 22190 (within 444)
+
+With the clock report passing, its row was taken out of signoff/pending,
+which is now empty. A run with ``--record`` then wrote runs/signoff.csv
+from run W's figures and ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS nefta_pcu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+``signoff run signoff/nefta_pcu.toml --release`` at commit 53dd000, with
+that file and the empty signoff/pending committed, gave:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS nefta_pcu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every own check passed in the ``make signoff`` run, the clock report
+among them (pclk register skew 0.221 ns at the slow corner, budget 0.300
+ns).
+
+3 Release 1.2: extra DRC rules
+==============================
+
+The kit's extra DRC rules ran on run W's GDS, started as soon as it was
+written, as ``signoff run signoff/nefta_pcu_drc_extra.toml --only drc -j
+4`` with an output folder of its own, while the sign-off, record and
+release runs went on in the same clone: 862 rules, no marker, 7,064 s
+(runs/drc_extra_W.txt). The SRAMs are black boxes to the deck, and density
+was not checked.
+
+4 Release 1.1: database and views
 =================================
 
 Release 1.1 is the routed database of run T, made by ``make signoff`` in a
@@ -35,16 +112,19 @@ failed on the LEF without pix_out_valid, the slow SPEF without its first
 net, the SDC naming pix_out_rdy and the power netlist with one cell off
 VDD, as it must.
 
-Release 1.1 is still what the default flow builds. ``make gds`` in a fresh
-clone at commit 27dca10, where the cloned-gate tree became the TREE=clones
-setting, gave databases of stages 1_synth to 6_clock_tree and
-8_detail_route to 9_final (with the DEF and the netlist) byte for byte those
-of run T, and a GDS of the same digest (scripts/gds_digest.py,
-0d3ac169cfb20df6). As in runs S and T, the global-route database differs in
-its file but leads to the same detailed route. Later commits change only
-the flow's TREE=clones paths and documents.
+Release 1.1's flow stays buildable. ``make gds`` in a fresh clone at
+commit 27dca10, where the cloned-gate tree became the TREE=clones setting
+and release 1.1's tree was still the default, gave databases of stages
+1_synth to 6_clock_tree and 8_detail_route to 9_final (with the DEF and
+the netlist) byte for byte those of run T, and a GDS of the same digest
+(scripts/gds_digest.py, 0d3ac169cfb20df6). As in runs S and T, the
+global-route database differs in its file but leads to the same detailed
+route. From commit 57902e8 on, the default is the cloned-gate tree and
+``make TREE=gates`` selects release 1.1's; the later change to the second
+ECO stage acts only with the cloned gates, and ``make TREE=gates`` has
+not been run to the end since.
 
-2 Release 1.1: release run
+5 Release 1.1: release run
 ==========================
 
 The sign-off command ran three times on run T's database. ``make signoff``
@@ -68,7 +148,7 @@ The own clock report, which is no part of the sign-off command, misses the
 pclk skew budget (0.524 ns against 0.300 ns) and stands in
 signoff/pending, so release 1.1 is not signed off.
 
-3 Release 1.1: extra DRC rules
+6 Release 1.1: extra DRC rules
 ==============================
 
 The kit's extra DRC rules ran on run S's GDS, started as soon as it was
@@ -80,7 +160,7 @@ date records zeroed, gives 0d3ac169cfb20df6 for both files (69900f254d0b066e
 for run Q's). The rules then ran on run T's GDS file itself, after its
 views, with 8 jobs: 862 rules, no marker, 6,825 s (runs/drc_extra_T.txt).
 
-4 Release 1.0: database and views
+7 Release 1.0: database and views
 =================================
 
 Release 1.0 is the routed database of run Q, made by ``make signoff`` in a
@@ -110,7 +190,7 @@ without error: the read-back failed on the LEF without pix_out_valid, the
 slow SPEF without its first net, the SDC naming pix_out_rdy and the power
 netlist with one cell off VDD, as it must.
 
-5 Release 1.0: release run
+8 Release 1.0: release run
 ==========================
 
 The sign-off command ran three times on run Q's database. ``make signoff``
@@ -144,7 +224,7 @@ The record check passed against the figures just recorded. The own clock
 report, which is no part of the sign-off command, misses the pclk skew
 budget (0.520 ns against 0.300 ns) and stands in signoff/pending.
 
-6 Release 1.0: extra DRC rules
+9 Release 1.0: extra DRC rules
 ==============================
 
 ``make drc-extra`` (signoff/nefta_pcu_drc_extra.toml, the same deck with
@@ -171,8 +251,8 @@ each run say:
    note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
    note: density was not checked
 
-7 Earlier candidates of release 1.0: runs P and O
-=================================================
+10 Earlier candidates of release 1.0: runs P and O
+==================================================
 
 Release 1.0 was recorded from run P (flow of commit 7078b1a, commit
 9200b34) before run Q replaced it. Its views read back with slow setup
