@@ -27,6 +27,7 @@ module nefta_ahb #(
   input  logic [3:0]  queue_level,
   input  logic        pixel_busy,
   input  logic        pixel_reset_start,
+  input  logic        pixel_reset_missed,
 
   // Register bundle for the pixel domain
   output logic        bundle_enable,
@@ -165,7 +166,7 @@ module nefta_ahb #(
         overflow_q <= 1'b0;
       end
 
-      if (pixel_busy) begin
+      if (pixel_busy | pixel_reset_missed) begin
         preset_q <= 1'b1;
       end else if (write_status & ahb_hwdata[9]) begin
         preset_q <= 1'b0;

@@ -256,6 +256,7 @@ module nefta_pcu #(
   logic [3:0]  queue_level;
   logic        pixel_busy;
   logic        pixel_reset_start;
+  logic        pixel_reset_missed;
   logic        queue_pop;
   logic        queue_written;
   logic        queue_not_empty;
@@ -263,21 +264,22 @@ module nefta_pcu #(
   logic        fabric_busy;
 
   nefta_table_queue u_queue (
-    .hclk             (hclk),
-    .hresetn          (hresetn),
-    .scan_en          (scan_en),
-    .push             (queue_push),
-    .push_entry       (queue_entry),
-    .level            (queue_level),
-    .pixel_busy       (pixel_busy),
-    .pixel_reset_start(pixel_reset_start),
-    .pclk             (pclk),
-    .prst_n           (pixel_rst_n),
-    .pop              (queue_pop),
-    .written          (queue_written),
-    .not_empty        (queue_not_empty),
-    .head_entry       (queue_head),
-    .fabric_busy      (fabric_busy)
+    .hclk              (hclk),
+    .hresetn           (hresetn),
+    .scan_en           (scan_en),
+    .push              (queue_push),
+    .push_entry        (queue_entry),
+    .level             (queue_level),
+    .pixel_busy        (pixel_busy),
+    .pixel_reset_start (pixel_reset_start),
+    .pixel_reset_missed(pixel_reset_missed),
+    .pclk              (pclk),
+    .prst_n            (pixel_rst_n),
+    .pop               (queue_pop),
+    .written           (queue_written),
+    .not_empty         (queue_not_empty),
+    .head_entry        (queue_head),
+    .fabric_busy       (fabric_busy)
   );
 
   nefta_table_drain u_drain (
@@ -314,30 +316,31 @@ module nefta_pcu #(
   nefta_ahb #(
     .DEGAMMA_POINTS(DEGAMMA_POINTS)
   ) u_ahb (
-    .clk              (hclk),
-    .rst_n            (hresetn),
-    .scan_en          (scan_en),
-    .ahb_hsel         (ahb_hsel),
-    .ahb_haddr        (ahb_haddr),
-    .ahb_htrans       (ahb_htrans),
-    .ahb_hwrite       (ahb_hwrite),
-    .ahb_hsize        (ahb_hsize),
-    .ahb_hwdata       (ahb_hwdata),
-    .ahb_hready       (ahb_hready),
-    .ahb_hrdata       (ahb_hrdata),
-    .ahb_hreadyout    (ahb_hreadyout),
-    .ahb_hresp        (ahb_hresp),
-    .queue_push       (queue_push),
-    .queue_entry      (queue_entry),
-    .queue_level      (queue_level),
-    .pixel_busy       (pixel_busy),
-    .pixel_reset_start(pixel_reset_start),
-    .bundle_enable    (bundle_enable),
-    .bundle_width     (bundle_width),
-    .bundle_height    (bundle_height),
-    .bundle_knee      (bundle_knee),
-    .bundle_mark      (bundle_mark),
-    .sync_busy        (sync_busy)
+    .clk               (hclk),
+    .rst_n             (hresetn),
+    .scan_en           (scan_en),
+    .ahb_hsel          (ahb_hsel),
+    .ahb_haddr         (ahb_haddr),
+    .ahb_htrans        (ahb_htrans),
+    .ahb_hwrite        (ahb_hwrite),
+    .ahb_hsize         (ahb_hsize),
+    .ahb_hwdata        (ahb_hwdata),
+    .ahb_hready        (ahb_hready),
+    .ahb_hrdata        (ahb_hrdata),
+    .ahb_hreadyout     (ahb_hreadyout),
+    .ahb_hresp         (ahb_hresp),
+    .queue_push        (queue_push),
+    .queue_entry       (queue_entry),
+    .queue_level       (queue_level),
+    .pixel_busy        (pixel_busy),
+    .pixel_reset_start (pixel_reset_start),
+    .pixel_reset_missed(pixel_reset_missed),
+    .bundle_enable     (bundle_enable),
+    .bundle_width      (bundle_width),
+    .bundle_height     (bundle_height),
+    .bundle_knee       (bundle_knee),
+    .bundle_mark       (bundle_mark),
+    .sync_busy         (sync_busy)
   );
 
   nefta_reg_sync u_reg_sync (

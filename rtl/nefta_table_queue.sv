@@ -12,6 +12,7 @@ module nefta_table_queue (
   output logic [3:0]  level,
   output logic        pixel_busy,
   output logic        pixel_reset_start,
+  output logic        pixel_reset_missed,
 
   // Pixel side
   input  logic        pclk,
@@ -27,8 +28,10 @@ module nefta_table_queue (
   //  Pixel reset as seen on hclk
   // ----------------------------------------------------------------
 
-  // The fabric side leaves its own reset assuming the pixel domain runs,
-  // so a transfer in the first cycle after hresetn is not refused.
+  // The pixel reset is sampled through hresetn too, so its view is valid
+  // from the first cycle after hresetn. Restarted by hresetn, the view
+  // would show the pixel domain running for two cycles and let a table
+  // write in while that domain is in reset.
   logic pixel_running;
   logic pixel_seen_q;
   logic pixel_held_q;
@@ -39,7 +42,7 @@ module nefta_table_queue (
     .RESET_VALUE(1'b1)
   ) u_pixel_running (
     .clk  (hclk),
-    .rst_n(hresetn),
+    .rst_n(1'b1),
     .d    (prst_n),
     .q    (pixel_running)
   );
@@ -47,42 +50,13 @@ module nefta_table_queue (
   assign pixel_reset = ~pixel_running;
 
   // Busy for two more cycles after the release is seen
-  always_ff @(posedge hclk or negedge hresetn) begin
-    if (!hresetn) begin
-      pixel_seen_q <= 1'b0;
-      pixel_held_q <= 1'b0;
-    end else begin
-      pixel_seen_q <= pixel_reset;
-      pixel_held_q <= pixel_seen_q;
-    end
+  always_ff @(posedge hclk) begin
+    pixel_seen_q <= pixel_reset;
+    pixel_held_q <= pixel_seen_q;
   end
 
   assign pixel_busy        = pixel_reset | pixel_seen_q | pixel_held_q;
   assign pixel_reset_start = pixel_reset & ~pixel_seen_q;
-
-  // A pixel reset already present at the first sample after hresetn
-  // overlapped the fabric reset, which has cleared the write pointer
-  // itself. Clearing it again could take back entries accepted in the
-  // first cycles, which the pixel side may already have drained, so
-  // such a flush only refuses writes until it ends.
-  logic sample_taken_q;
-  logic sample_valid_q;
-  logic overlap_q;
-  logic pixel_flush;
-
-  always_ff @(posedge hclk or negedge hresetn) begin
-    if (!hresetn) begin
-      sample_taken_q <= 1'b0;
-      sample_valid_q <= 1'b0;
-      overlap_q      <= 1'b1;
-    end else begin
-      sample_taken_q <= 1'b1;
-      sample_valid_q <= sample_taken_q;
-      overlap_q      <= overlap_q & (~sample_valid_q | pixel_busy);
-    end
-  end
-
-  assign pixel_flush = pixel_busy & ~overlap_q;
 
   // ----------------------------------------------------------------
   //  Fabric reset as seen on pclk
@@ -101,6 +75,17 @@ module nefta_table_queue (
       fabric_up_q <= 1'b1;
     end
   end
+
+  // A pixel reset seen while hresetn is low is held for the first cycle
+  // after hresetn, which sets STATUS.PRESET even where that pixel reset
+  // has already ended.
+  logic missed_q;
+
+  always_ff @(posedge hclk) begin
+    missed_q <= ~fabric_up_q & (missed_q | pixel_reset);
+  end
+
+  assign pixel_reset_missed = missed_q & ~fabric_up_q;
 
   // The pixel side leaves its own reset with the flush in force, so it
   // drains nothing until the fabric side is seen running.
@@ -147,7 +132,7 @@ module nefta_table_queue (
     if (!hresetn) begin
       write_bin_q  <= '0;
       write_gray_q <= '0;
-    end else if (pixel_flush) begin
+    end else if (pixel_busy) begin
       write_bin_q  <= '0;
       write_gray_q <= '0;
     end else if (push) begin
@@ -266,7 +251,7 @@ module nefta_table_queue (
   assign release_bin_seen[1] = release_bin_seen[2] ^ release_gray_seen[1];
   assign release_bin_seen[0] = release_bin_seen[1] ^ release_gray_seen[0];
 
-  assign level      = pixel_flush ? 4'd0 : write_bin_q - release_bin_seen;
+  assign level      = pixel_busy ? 4'd0 : write_bin_q - release_bin_seen;
   assign not_empty  = ~fabric_busy & (write_gray_seen != fetch_gray_q);
   assign head_entry = storage[fetch_bin_q[2:0]];
 

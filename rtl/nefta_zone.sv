@@ -315,6 +315,7 @@ module nefta_zone (
     logic        hit;
     logic        clear;
     logic [17:0] count_base;
+    logic [18:0] count_sum;
     logic [17:0] peak_base;
     logic        clk_accumulate;
     logic [17:0] count_column_q;
@@ -324,6 +325,11 @@ module nefta_zone (
     assign clear      = (state_q == STATS) & (step_q[2:0] == 3'(c));
     assign count_base = clear ? 18'd0 : count_column_q;
     assign peak_base  = clear ? 18'd0 : peak_column_q;
+
+    // The count saturates instead of wrapping to zero, because column 7
+    // takes every pair beyond 8 x WIDTH and a skipped row's counts carry
+    // over. Only a count above zero is used.
+    assign count_sum = {1'b0, count_base} + {17'd0, over_sum};
 
     nefta_clock_gate u_gate (
       .clk        (clk),
@@ -337,7 +343,7 @@ module nefta_zone (
         count_column_q <= '0;
         peak_column_q  <= '0;
       end else if (hit) begin
-        count_column_q <= count_base + {16'd0, over_sum};
+        count_column_q <= count_sum[18] ? 18'h3ffff : count_sum[17:0];
         peak_column_q  <= (peak_in > peak_base) ? peak_in : peak_base;
       end else begin
         count_column_q <= '0;
