@@ -98,8 +98,9 @@ Offset Name        Access Fields (reset value)
 0x010  KNEE        RW     [13:0] KNEE, knee point of overflowing zones (12288)
 0x014  STATUS      RO/W1C [3:0] LEVEL, entries in the queue (0);
                           [8] OVERFLOW, sticky, W1C (0);
-                          [9] PRESET, sticky, W1C, the pixel domain was reset (0, and set
-                          while a pixel reset is seen, so 1 after power-up);
+                          [9] PRESET, sticky, W1C, the pixel domain was reset (0); set from
+                          the cycle after PBUSY rises and not cleared while PBUSY is set,
+                          so 1 after power-up;
                           [10] PBUSY, pixel domain in reset, table writes refused (0);
                           [11] SYNC_BUSY, register bundle marked or in flight (1 after reset)
 0x020  TABLE_ADDR  RW     [7:0] INDEX (0), [10:8] SELECT (0)
@@ -118,7 +119,7 @@ The following transfers get an ERROR response and change nothing:
 * any transfer to an address not listed above;
 * a transfer with ahb_hsize other than 2 (word) or with ahb_haddr[1:0] not zero;
 * a TABLE_DATA write while LEVEL is 8, the entry held for its table write
-  included (also sets STATUS.OVERFLOW);
+  included (also sets STATUS.OVERFLOW, unless SELECT is 7);
 * a TABLE_DATA write while STATUS.PBUSY is set;
 * a TABLE_DATA write while TABLE_ADDR.SELECT is 7.
 
@@ -137,7 +138,9 @@ Case                                               Outcome
 Read of a register in the cycle after a write      the read returns the written value
 to it (back-to-back)
 Register write during a frame                      the hclk copy changes at once and reads back at once; the
-                                                   pixel domain uses the new value from the next frame start
+                                                   pixel domain uses the new value from the first frame start
+                                                   accepted after STATUS.SYNC_BUSY reads 0, and an earlier
+                                                   frame start may still use earlier values
 Several register writes within one frame           the pixel domain gets the last values written before the
                                                    bundle is sent; values written during a transfer follow in
                                                    the next one; intermediate values may be skipped

@@ -43,7 +43,7 @@ Half-panel need            249 Mpixel/s of active video
 Latency L                  10 cycles, port to port, every pixel
 Frame bus                  144 bits, exactly 2 pclk stages
 Zones                      96 (8 columns x 12 rows)
-DEGAMMA_POINTS             33 (17 accepted)
+DEGAMMA_POINTS             17 (the parameter also takes 33)
 ========================== ==============================================
 
 2 Pixel pipeline
@@ -309,7 +309,9 @@ as one with vsync low. At a frame start the line and pair
 counters clear, the frame phase of the dither steps, and the register values
 received from the fabric side (section 7.2) take effect. A line ends at a beat
 with DE low after a beat with DE high. The pair index counts the active beats
-of a line from 0, the line index the ended lines of the frame from 0.
+of a line from 0, the line index the ended lines of the frame from 0. The
+beat at which a frame starts is the first beat of the new frame, and a line
+that ends at that beat ends the frame before.
 
 Zone widths and heights come from ZONE.WIDTH (pairs) and ZONE.HEIGHT (lines);
 0 stands for 256. The zone column is min(7, pair / WIDTH) and the zone row
@@ -457,7 +459,9 @@ drain.
   either (its address is in the SRAM and its entry still on A_DOUT).
 
 With pix_out_ready high, the queue drains in horizontal and vertical blanking
-only. An 8-entry queue empties in any horizontal blanking of 8 beats or more.
+only. An 8-entry queue empties in any horizontal blanking of 12 beats or more,
+and in one of 8 beats when its entries all go to degamma or all to regamma
+tables.
 
 7 Clocks and clock domains
 ==========================
@@ -515,7 +519,8 @@ already released synchronously to hclk; it resets the AHB slave and registers
 directly, so the slave takes a transfer in the first cycle after release, and
 passes through a synchronizer only where it enters the pixel domain. Every
 flop of a domain has an asynchronous reset from that domain's reset, except
-the queue storage and the frame bus stages, which have no reset.
+the queue storage, the frame bus stages and the fabric side's bundle register
+of the register handshake (section 7.2), which have no reset.
 
 8.2 Reset of the pixel domain alone
 -----------------------------------
