@@ -100,8 +100,11 @@ Offset Name        Access Fields (reset value)
                           [8] OVERFLOW, sticky, W1C (0);
                           [9] PRESET, sticky, W1C, the pixel domain was reset (0); set from
                           the cycle after PBUSY rises and not cleared while PBUSY is set,
-                          so 1 after power-up;
-                          [10] PBUSY, pixel domain in reset, table writes refused (0);
+                          and set at the first hclk edge after hresetn by a pixel reset
+                          seen while hresetn was low, so 1 after power-up;
+                          [10] PBUSY, pixel domain in reset, table writes refused; not
+                          reset by hresetn and valid from the first cycle after it, set
+                          until two hclk cycles after the pixel reset is seen to end;
                           [11] SYNC_BUSY, register bundle marked or in flight (1 after reset)
 0x020  TABLE_ADDR  RW     [7:0] INDEX (0), [10:8] SELECT (0)
 0x024  TABLE_DATA  WO     [31:0] entry data; reads return 0
@@ -158,8 +161,9 @@ hresetn asserted during a queue transfer           entries not yet written, incl
 prst_n asserted during a bundle transfer           the bundle is sent again after the pixel domain leaves reset,
                                                    with ENABLE clear
 hresetn asserted during a bundle transfer          the reset values are sent after hresetn ends
-First AHB transfer after hresetn rises             taken in the first cycle; a write takes effect, a read returns
-                                                   the reset value or the value just written
+First AHB transfer after hresetn rises             taken in the first cycle, with STATUS.PBUSY valid from that
+                                                   cycle; a write takes effect unless section 3 refuses it, a
+                                                   read returns the reset value or the value just written
 First TABLE_DATA write after prst_n rises          refused (ERROR) until STATUS.PBUSY clears, two hclk cycles after
                                                    the fabric side sees the release; accepted from then on
 First beat after prst_n rises                      accepted in the first cycle in which pix_in_ready is high

@@ -324,10 +324,12 @@ Zone z = 8 x row + column.
 
 For each zone of the current row, the unit accumulates in flops the count of
 overflowing pixels (18 bits, both lanes) and the peak overshoot (18 bits).
-Neither can overflow, because a zone holds at most 256 x 2 x 256 pixels. The
-accumulators clear when their row's statistics have been written. A frame
-start does not clear them, so the counts of a row that a frame start cut
-short carry over into row 0 of the new frame.
+The count saturates at 2^18 - 1. It can reach that value, because column 7
+takes every pair beyond 8 x WIDTH and the counts of a row carry over when its
+statistics are not written (below and section 5.5). The peak is a maximum of
+18-bit values and cannot overflow. The accumulators clear when their row's
+statistics have been written. A frame start does not clear them, so the counts
+of a row that a frame start cut short carry over into row 0 of the new frame.
 
 5.3 Row change
 --------------
@@ -494,7 +496,7 @@ values always arrive. The pending values take effect at the next frame start
 Signal                      From       To       Scheme
 =========================== ========== ======== ==================================
 prst_n                      pin        pclk     reset synchronizer, 2 stages
-pixel-domain reset          pclk       hclk     synchronizer, 2 stages (flush)
+pixel-domain reset          pclk       hclk     synchronizer, 2 stages (flush, no reset)
 hresetn                     hclk       pclk     synchronizer, 2 stages (flush)
 bundle request              hclk       pclk     synchronizer, 2 stages
 bundle data                 hclk       pclk     qualified by the request
@@ -519,8 +521,9 @@ already released synchronously to hclk; it resets the AHB slave and registers
 directly, so the slave takes a transfer in the first cycle after release, and
 passes through a synchronizer only where it enters the pixel domain. Every
 flop of a domain has an asynchronous reset from that domain's reset, except
-the queue storage, the frame bus stages and the fabric side's bundle register
-of the register handshake (section 7.2), which have no reset.
+the following, which have no reset: the queue storage, the frame bus stages,
+the fabric side's bundle register of the register handshake (section 7.2),
+and the fabric side's view of the pixel reset (section 8.2).
 
 8.2 Reset of the pixel domain alone
 -----------------------------------
@@ -534,13 +537,21 @@ tables must be reloaded.
 
 The fabric side sees the reset through its flush synchronizer. While it is
 seen, and for two hclk cycles after it ends, the fabric side clears its queue
-pointer and pointer synchronizer, refuses every TABLE_DATA write with an ERROR
+write pointer, shows LEVEL as 0, refuses every TABLE_DATA write with an ERROR
 response, and shows STATUS.PBUSY. When it first sees the reset it clears
 CONTROL.ENABLE once and sets the sticky STATUS.PRESET, and it restarts its
 half of the handshake with the bundle marked, so the pixel side receives the
-other registers again (with ENABLE clear). The AHB slave keeps running.
-Register reads and writes are answered as usual, and a register written
-while PBUSY is set (ENABLE included) is sent with the bundle.
+other registers again (with ENABLE clear).
+
+The flush synchronizer and the two stages that extend PBUSY have no reset and
+keep sampling on hclk while hresetn is low. The fabric side's view of the
+pixel reset is therefore valid from the first cycle after hresetn, whichever
+reset ends first. A pixel reset that is seen while hresetn is low also sets
+PRESET at the first hclk edge after hresetn, even where it has ended by then.
+
+The AHB slave keeps running. Register reads and writes are answered as usual,
+and a register written while PBUSY is set (ENABLE included) is sent with the
+bundle.
 
 8.3 Reset of the fabric domain alone
 ------------------------------------
@@ -578,11 +589,14 @@ hresetn          3 hclk cycles (60 ns)   pixel flush seen within 3 pclk cycles, 
 Both together    each its own minimum    see below
 ================ ======================= ========================================================
 
-When hresetn ends while the pixel domain is still in reset, the fabric side's
-first flush sample after its own reset can already show the pixel reset. Its
-write pointer is then still cleared from its own reset, so the flush refuses
-writes but does not clear the pointer again. This keeps the fabric side from
-clearing a pointer that the pixel side has already read.
+When the two resets overlap, each keeps its own minimum. Because the fabric
+side's view of the pixel reset samples through hresetn (section 8.2), PBUSY
+is valid from the first cycle after hresetn. A table write accepted before
+the pixel reset is seen is discarded by the flush that follows, as for a
+pixel reset alone, and no write is accepted while PBUSY is set. The hclk
+synchronizers of the read pointer and the acknowledge restart at zero with
+hresetn. The pixel side has already cleared both, because it sees the fabric
+reset within 3 pclk cycles.
 
 9 Clock gating and scan
 =======================

@@ -19,6 +19,7 @@ DEGAMMA_POINTS  = 17
 LATENCY         = 10
 QUEUE_DEPTH     = 8
 ZONE_COLUMNS    = 8
+COUNT_LIMIT     = 2**18 - 1
 ZONE_ROWS       = 12
 ZONES           = ZONE_COLUMNS * ZONE_ROWS
 NEUTRAL_KNEE    = 16383
@@ -520,7 +521,7 @@ class PixelDomain:
             if overflows(c):
                 if self.busy:
                     raise RuleError("overflowing pixel while a zone sequence was running")
-                self.counts[zone_column] += 1
+                self.counts[zone_column] = min(COUNT_LIMIT, self.counts[zone_column] + 1)
                 self.peaks[zone_column] = max(self.peaks[zone_column], overshoot(c))
             if not self.active["enable"]:
                 results.append(codes)

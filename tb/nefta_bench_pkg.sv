@@ -60,6 +60,7 @@ package nefta_bench_pkg;
     int          source_line;
     int          serial;
     int          pixel_resets;
+    realtime     address_time;
   } transfer_t;
 
   // ==============================================================

@@ -568,6 +568,7 @@ module nefta_pcu_tb;
 
   logic [31:0] result_data  [int];
   bit          result_error [int];
+  realtime     result_time  [int];
 
   function automatic transfer_t make_transfer(logic [1:0] trans, logic select, logic [11:0] address,
                                               logic write, logic [2:0] size, logic [31:0] write_data,
@@ -587,6 +588,7 @@ module nefta_pcu_tb;
     transfer.source_line  = 0;
     transfer.serial     = 0;
     transfer.pixel_resets = 0;
+    transfer.address_time = 0.0;
     return transfer;
   endfunction
 
@@ -643,6 +645,7 @@ module nefta_pcu_tb;
     end
     result_data[transfer.serial]  = data;
     result_error[transfer.serial] = error;
+    result_time[transfer.serial]  = transfer.address_time;
     if (transfer.background)
       background_open = background_open - 1;
     completed = transfer.serial + 1;
@@ -709,9 +712,10 @@ module nefta_pcu_tb;
           fail($sformatf("response %b/%b with no transfer in its data phase",
                          ahb_hreadyout, ahb_hresp));
         if (ahb_hreadyout && address_valid) begin
-          data_slot     = address_slot;
-          data_valid    = 1'b1;
-          address_valid = 1'b0;
+          data_slot              = address_slot;
+          data_slot.address_time = $realtime;
+          data_valid             = 1'b1;
+          address_valid          = 1'b0;
         end
       end
 
@@ -1282,9 +1286,10 @@ module nefta_pcu_tb;
   task automatic protocol_reset_values();
     transfer_t transfers [$];
 
-    // Issued before hresetn rises, so the first read is in the first cycle
+    // Issued before hresetn rises, so the first read is in the first cycle.
+    // PRESET is set because the pixel reset was held with the clocks running.
     step("reset values");
-    transfers.push_back(word_read(REG_STATUS,     STATUS_SYNC_BUSY, '1, RESP_OKAY));
+    transfers.push_back(word_read(REG_STATUS,     STATUS_PRESET | STATUS_SYNC_BUSY, '1, RESP_OKAY));
     transfers.push_back(word_read(REG_ID,         ID_VALUE,         '1, RESP_OKAY));
     transfers.push_back(word_read(REG_CONFIG,     32'h0008_0A00,    32'hFFFF_FF00, RESP_OKAY));
     transfers.push_back(word_read(REG_CONTROL,    '0,               '1, RESP_OKAY));
@@ -1303,7 +1308,11 @@ module nefta_pcu_tb;
     end
 
     poll_status(STATUS_SYNC_BUSY, '0, 50, "SYNC_BUSY to clear after reset");
-    expect_read(REG_STATUS, '0, '1);
+    transfers = {};
+    transfers.push_back(word_read (REG_STATUS, STATUS_PRESET, '1, RESP_OKAY));
+    transfers.push_back(word_write(REG_STATUS, STATUS_PRESET, RESP_OKAY));
+    transfers.push_back(word_read (REG_STATUS, '0,            '1, RESP_OKAY));
+    ahb_run(transfers);
   endtask
 
   task automatic protocol_read_write();
@@ -1653,6 +1662,222 @@ module nefta_pcu_tb;
     join
   endtask
 
+  // ==============================================================
+  //  Overlapping resets
+  // ==============================================================
+
+  // Regamma entry i gets point 16 i and slope 4.0, so v = 4 y below y = 128
+  // and the dither leaves q = y in every phase
+  localparam logic [31:0] LINEAR_SLOPE = 32'h0400_0000;
+
+  task automatic offer_checked(logic [2:0] control, logic [29:0] data0, logic [29:0] data1,
+                               logic [11:0] backlight0, logic [11:0] backlight1,
+                               logic [29:0] expected0, logic [29:0] expected1);
+    beat_t beat;
+    beat.control          = control;
+    beat.data0            = data0;
+    beat.data1            = data1;
+    beat.backlight0       = backlight0;
+    beat.backlight1       = backlight1;
+    beat.expected_control = control;
+    beat.expected_data0   = control[0] ? expected0 : '0;
+    beat.expected_data1   = control[0] ? expected1 : '0;
+    beat.open             = 1'b0;
+    beat.source_line      = 0;
+    beats.push_back(beat);
+    offer_beat(beats.size() - 1, 1'b0);
+    progress();
+  endtask
+
+  task automatic offer_blank(logic [2:0] control, int count);
+    repeat (count)
+      offer_checked(control, '0, '0, '0, '0, '0, '0);
+  endtask
+
+  task automatic load_linear_regamma();
+    for (int select = 1; select <= 6; select++) begin
+      ahb_single(word_write(REG_TABLE_ADDR, select << 8, RESP_OKAY));
+      for (int first = 0; first < 32; first += QUEUE_DEPTH) begin
+        transfer_t transfers [$];
+        for (int index = first; index < first + QUEUE_DEPTH; index++)
+          transfers.push_back(word_write(REG_TABLE_DATA, LINEAR_SLOPE | (16 * index), RESP_OKAY));
+        ahb_run(transfers);
+        poll_status(STATUS_LEVEL, '0, 50, "the regamma entries to drain");
+      end
+    end
+  endtask
+
+  // Ramp degamma, backlight 4095 (gain 2048) and the linear regamma entries
+  // take code p to output 16 p
+  task automatic low_code_frame();
+    offer_blank(3'b100, 4);
+    offer_blank(3'b000, 16);
+    for (int line = 0; line < 12; line++) begin
+      for (int pair = 0; pair < 8; pair++) begin
+        logic [9:0] up;
+        logic [9:0] down;
+        up   = 10'(pair);
+        down = 10'(7 - pair);
+        offer_checked(3'b001, {up, down, up}, {down, up, down}, 12'hFFF, 12'hFFF,
+                      {up << 4, down << 4, up << 4}, {down << 4, up << 4, down << 4});
+      end
+      offer_blank(3'b000, 24);
+    end
+  endtask
+
+  // hresetn falls 1 ns after the next hclk edge and rises 1 ns after the
+  // edge that ends its last cycle; edge_time is the edge before the reset
+  task automatic schedule_fabric_reset(int cycles, output realtime edge_time);
+    @(posedge hclk);
+    edge_time = $realtime;
+    #2;
+    fabric_reset(cycles * int'(HCLK_PERIOD));
+  endtask
+
+  // prst_n moves here on neither clock, so a pulse can be placed anywhere
+  task automatic pixel_reset_at(realtime fall_time, int length_ns);
+    #(fall_time - $realtime);
+    prst_n = 1'b0;
+    pixel_resets = pixel_resets + 1;
+    drop_in_flight();
+    #(length_ns * 1.0);
+    prst_n = 1'b1;
+  endtask
+
+  function automatic string response_name(bit error);
+    if (error)
+      return "ERROR";
+    return "OKAY";
+  endfunction
+
+  function automatic void check_first_cycle(int serial, realtime release_time);
+    if (result_time[serial] > release_time + HCLK_PERIOD)
+      fail($sformatf("first transfer after hresetn sampled %0.3f ns after the release, not in the first cycle",
+                     result_time[serial] - release_time));
+  endfunction
+
+  // A pixel reset from 3.7 hclk cycles before the hresetn release to just
+  // after it. The two TABLE_DATA writes would move degamma points 0 and 1
+  // far off the ramp, which the frame after the reset shows.
+  task automatic reset_overlap(int offset_ns);
+    realtime   edge_time;
+    realtime   release_time;
+    realtime   fall_time;
+    realtime   seen_time;
+    int        read_serial;
+    int        write_serial [2];
+    int        mismatches_before;
+    string     name;
+    transfer_t transfers [$];
+
+    name = $sformatf("prst_n at %0.2f cycles from the hresetn release", offset_ns / HCLK_PERIOD);
+    step(name);
+    ahb_single(word_write(REG_TABLE_ADDR, '0, RESP_OKAY));
+    poll_status(STATUS_LEVEL | STATUS_SYNC_BUSY, '0, 50, "an idle fabric side");
+    wait_delivered();
+
+    schedule_fabric_reset(3, edge_time);
+    release_time    = edge_time + 4 * HCLK_PERIOD + 1.0;
+    fall_time       = release_time + offset_ns;
+    seen_time       = fall_time + 3 * HCLK_PERIOD;
+    read_serial     = push_transfer(word_read (REG_STATUS,     '0,            '0, RESP_OKAY));
+    write_serial[0] = push_transfer(word_write(REG_TABLE_DATA, 32'h0000_3000, RESP_ANY));
+    write_serial[1] = push_transfer(word_write(REG_TABLE_DATA, 32'h0000_3800, RESP_ANY));
+    fork
+      pixel_reset_at(fall_time, 100);
+      begin
+        @(posedge hresetn);
+        if ($realtime - release_time > 0.01 || release_time - $realtime > 0.01)
+          abort($sformatf("hresetn released at %0.3f ns, planned for %0.3f ns", $realtime, release_time));
+      end
+    join
+    wait (completed > write_serial[1]);
+
+    // Three hclk cycles after prst_n falls the fabric side must show the reset
+    check_first_cycle(read_serial, release_time);
+    if (result_time[read_serial] > seen_time && !result_data[read_serial][10])
+      fail($sformatf("STATUS 0x%08h with PBUSY clear, sampled %0.1f ns after prst_n fell (%s)",
+                     result_data[read_serial], result_time[read_serial] - fall_time, name));
+    foreach (write_serial[index])
+      if (result_time[write_serial[index]] > seen_time && !result_error[write_serial[index]])
+        fail($sformatf("TABLE_DATA write taken, sampled %0.1f ns after prst_n fell (%s)",
+                       result_time[write_serial[index]] - fall_time, name));
+    $display("NOTE %0.3f ns: %s: STATUS 0x%03h, table writes %s and %s", $realtime, name,
+             result_data[read_serial], response_name(result_error[write_serial[0]]),
+             response_name(result_error[write_serial[1]]));
+
+    step({name, ", frame after it"});
+    poll_status(STATUS_PBUSY, '0, 20, "PBUSY to clear after the pixel reset");
+    transfers.push_back(word_read (REG_STATUS,  STATUS_PRESET, STATUS_PRESET | STATUS_PBUSY | STATUS_LEVEL,
+                                   RESP_OKAY));
+    transfers.push_back(word_read (REG_CONTROL, '0, '1, RESP_OKAY));
+    transfers.push_back(word_write(REG_STATUS,  STATUS_OVERFLOW | STATUS_PRESET, RESP_OKAY));
+    transfers.push_back(word_read (REG_STATUS,  '0, STATUS_OVERFLOW | STATUS_PRESET | STATUS_PBUSY
+                                   | STATUS_LEVEL, RESP_OKAY));
+    ahb_run(transfers);
+    wait_pixel_ready();
+    load_linear_regamma();
+    transfers = {};
+    transfers.push_back(word_write(REG_ZONE,    32'h0000_0101, RESP_OKAY));
+    transfers.push_back(word_write(REG_CONTROL, 32'h1,         RESP_OKAY));
+    ahb_run(transfers);
+    poll_status(STATUS_SYNC_BUSY | STATUS_LEVEL, '0, 50, "the bundle and the queue");
+    mismatches_before = mismatches;
+    low_code_frame();
+    wait_delivered();
+    if (mismatches != mismatches_before)
+      fail($sformatf("%0d beats of the frame after the pixel reset differ from the expected output (%s)",
+                     mismatches - mismatches_before, name));
+  endtask
+
+  // The pixel reset starts and ends while hresetn is low, so only a view of
+  // prst_n that runs through the fabric reset can set PRESET
+  task automatic reset_inside_fabric_reset(int start_ns);
+    realtime   edge_time;
+    int        read_serial;
+    transfer_t transfers [$];
+
+    step($sformatf("pixel reset %0d ns into a fabric reset", start_ns));
+    wait_delivered();
+    schedule_fabric_reset(12, edge_time);
+    read_serial = push_transfer(word_read(REG_STATUS, STATUS_PRESET, STATUS_PRESET, RESP_OKAY));
+    pixel_reset_at(edge_time + HCLK_PERIOD + 1.0 + start_ns, 100);
+    if (hresetn)
+      abort("the pixel reset ended after hresetn rose");
+    wait (completed > read_serial);
+    check_first_cycle(read_serial, edge_time + 13 * HCLK_PERIOD + 1.0);
+
+    poll_status(STATUS_PBUSY, '0, 20, "PBUSY to clear");
+    wait_pixel_ready();
+    transfers.push_back(word_read (REG_STATUS, STATUS_PRESET, STATUS_PRESET, RESP_OKAY));
+    transfers.push_back(word_write(REG_STATUS, STATUS_PRESET, RESP_OKAY));
+    transfers.push_back(word_read (REG_STATUS, '0, STATUS_PRESET | STATUS_PBUSY, RESP_OKAY));
+    ahb_run(transfers);
+  endtask
+
+  // PRESET is left set by a pixel reset, and the fabric reset clears it
+  task automatic fabric_reset_alone();
+    realtime edge_time;
+    int      write_serial;
+    int      read_serial;
+
+    step("fabric reset alone");
+    wait_delivered();
+    pixel_reset(100);
+    wait_pixel_ready();
+    poll_status(STATUS_PBUSY, '0, 20, "PBUSY to clear");
+    expect_read(REG_STATUS, STATUS_PRESET, STATUS_PRESET);
+
+    // TABLE_ADDR is 0 after hresetn, and 0 is degamma point 0 of the ramp
+    schedule_fabric_reset(3, edge_time);
+    write_serial = push_transfer(word_write(REG_TABLE_DATA, '0, RESP_OKAY));
+    read_serial  = push_transfer(word_read (REG_STATUS, '0, STATUS_PRESET | STATUS_PBUSY, RESP_OKAY));
+    wait (completed > read_serial);
+    check_first_cycle(write_serial, edge_time + 4 * HCLK_PERIOD + 1.0);
+    poll_status(STATUS_LEVEL, '0, 50, "the queue to drain");
+    expect_read(REG_TABLE_ADDR, 32'h1, '1);
+  endtask
+
   task automatic play_protocol();
     protocol_reset_values();
     wait_pixel_ready();
@@ -1665,6 +1890,64 @@ module nefta_pcu_tb;
     generated_line(16, 8);
     protocol_full_queue();
     protocol_pixel_reset();
+    for (int offset = -74; offset <= 26; offset += 5)
+      reset_overlap(offset);
+    for (int start = 6; start <= 111; start += 15)
+      reset_inside_fabric_reset(start);
+    fabric_reset_alone();
+  endtask
+
+  // ==============================================================
+  //  Zone count past 2^18
+  // ==============================================================
+
+  // With ZONE.WIDTH 1 every pair from the eighth on falls into zone column 7,
+  // so one long line puts exactly 2^18 overflowing pixels into zone 7
+  localparam int          LONG_LINE_PAIRS = 7 + 131072;
+  localparam logic [29:0] WHITE_PIXEL     = {10'd1023, 10'd1023, 10'd1023};
+  localparam logic [29:0] RED_PIXEL       = {10'd1000, 10'd0, 10'd0};
+
+  // Figures from model/nefta_model.py, run on tests/cases/zones.stim followed
+  // by this sequence. Zone 7 ends frame 0 with count 262144 and peak 245185,
+  // which gives knee 9000 and slope 1916; code 1000 at backlight 4095 has
+  // c = 15570 and leaves in dither phase 2.
+  localparam logic [29:0] SATURATED_PIXEL = 30'h3FFF_FFFF;
+  localparam logic [29:0] CLIPPED_LANE0   = 30'h3090_0000;
+  localparam logic [29:0] CLIPPED_LANE1   = 30'h30F0_0000;
+
+  task automatic zone_count_frame(int number);
+    offer_blank(3'b100, 8);
+    offer_blank(3'b000, 512);
+    for (int line = 0; line < 12; line++) begin
+      int pairs;
+      pairs = (number == 0 && line == 0) ? LONG_LINE_PAIRS : 8;
+      for (int pair = 0; pair < pairs; pair++) begin
+        if (number == 0 && line == 0 && pair >= 7)
+          offer_checked(3'b001, WHITE_PIXEL, WHITE_PIXEL, 12'd256, 12'd256, SATURATED_PIXEL, SATURATED_PIXEL);
+        else if (number == 1 && line == 0 && pair == 7)
+          offer_checked(3'b001, RED_PIXEL, RED_PIXEL, 12'hFFF, 12'hFFF, CLIPPED_LANE0, CLIPPED_LANE1);
+        else
+          offer_checked(3'b001, '0, '0, 12'hFFF, 12'hFFF, '0, '0);
+      end
+      offer_blank(3'b000, 24);
+    end
+  endtask
+
+  // Runs after the zones case, whose tables and degamma curve it keeps
+  task automatic zone_count_overflow();
+    transfer_t transfers [$];
+
+    step("zone count past 2^18");
+    wait_delivered();
+    transfers.push_back(word_write(REG_ZONE,    32'h0000_0101, RESP_OKAY));
+    transfers.push_back(word_write(REG_KNEE,    32'd9000,      RESP_OKAY));
+    transfers.push_back(word_write(REG_CONTROL, 32'h1,         RESP_OKAY));
+    ahb_run(transfers);
+    quiesce();
+    zone_count_frame(0);
+
+    step("zone 7 clipped after 2^18 overflows");
+    zone_count_frame(1);
   endtask
 
   // ==============================================================
@@ -1697,7 +1980,14 @@ module nefta_pcu_tb;
     #1;
     checks_enabled = 1'b1;
     #198;
+
+    // Queued before hresetn rises, so they run in its first cycles while the
+    // pixel domain is still in reset
     if (fabric_first) begin
+      step("power-up, fabric side first");
+      void'(push_transfer(word_read (REG_STATUS,     STATUS_PBUSY, STATUS_PBUSY, RESP_OKAY)));
+      void'(push_transfer(word_read (REG_STATUS,     STATUS_PBUSY, STATUS_PBUSY, RESP_OKAY)));
+      void'(push_transfer(word_write(REG_TABLE_DATA, '0,           RESP_ERROR)));
       wait (hresetn);
       #300;
     end
@@ -1715,7 +2005,13 @@ module nefta_pcu_tb;
       $display("INFO case %s: %0d commands, %0d beats", test_name, commands.size(), beats.size());
       wait (hresetn && !reset_active);
       wait_pixel_ready();
+      if (fabric_first) begin
+        poll_status(STATUS_PBUSY, '0, 20, "PBUSY to clear after power-up");
+        expect_read(REG_STATUS, STATUS_PRESET, STATUS_PRESET);
+      end
       play_stimulus();
+      if (test_name == "zones")
+        zone_count_overflow();
     end
 
     step("end of run");
