@@ -15,8 +15,10 @@ specification, and the test or run that covers it. Findings R1 to R11 come
 from the first review, S1 to S3 from a second review of the plan, and F1 to
 F8 from the review of the floorplan change that stands the zone memory
 upright at the east end of the middle band (specification, section 11.2),
-and C1 to C4 from the review of the clock plan with cloned clock gates
-(specification, sections 9 and 10).
+C1 to C4 from the review of the clock plan with cloned clock gates
+(specification, sections 9 and 10), and D1 to D3 from the review of the
+repair that samples the pixel reset on hclk through hresetn (specification,
+section 8).
 
 The findings are listed in the table below.
 
@@ -109,6 +111,18 @@ C4   low      The specification said every clone has the   The wording was corre
               same delay, but its leaf buffer's delay      balancing measures the difference.
               follows the group (about 136 to 183 ps at
               the slow corner).
+D1   low      The interface specification said the first   The row states only that PBUSY is valid      bench run protocol (reads STATUS
+              STATUS read after hresetn shows PBUSY and    from the first cycle; PRESET follows PBUSY   in cycle 1 at 21 prst_n offsets)
+              PRESET. With prst_n falling 5 to 20 ns       by one cycle, as section 3 gives.
+              before the release it read 0xC00 (PBUSY
+              without PRESET), because PRESET is set the
+              cycle after PBUSY rises.
+D2   low      Section 8.3 said the pixel side clears its   Section 8.3 states that the synchronizer is  bench runs reset_fabric,
+              write-pointer synchronizer during the        not cleared and why it holds zero in time.   reset_sweep
+              fabric flush; only prst_n resets it.
+D3   low      Section 8.2 left the record of a pixel       Sections 8.1 and 8.2 list it.                make fourstate (no control output
+              reset seen during hresetn out of the flops                                                unknown after reset)
+              without reset.
 ==== ======== ============================================ ============================================ ==================================
 
 2 Checked and holding
@@ -138,3 +152,16 @@ left to the release run: run W (release 1.2) read 33.76 mW in the
 sustained workload, against 30.14 mW for release 1.1, and 1.558 ns mean
 and 1.694 ns latest pclk insertion at the slow corner, within the 2.0 ns
 budget.
+
+For the reset repair, the following were worked through cycle by cycle and
+held: prst_n falling from 3.75 hclk cycles before to 5 cycles after the
+release of a 3-cycle hresetn, a pixel reset inside hresetn, a fabric reset
+alone with a TABLE_DATA write in its first cycle, power-up with the flops
+without reset unknown and the resets released in either order, and the
+synchronizers that a reset restarts (the hclk read-pointer and acknowledge
+synchronizers, and the pclk request, write-pointer and fabric-reset
+synchronizers), each of which restarts at a value that the other side has
+set before the restart ends. The same cases and 120 seeds of random resets
+under traffic were simulated on a separate Icarus testbench that is not
+kept in the repository. Scan and test_mode were read in the RTL and not
+simulated.

@@ -543,11 +543,12 @@ CONTROL.ENABLE once and sets the sticky STATUS.PRESET, and it restarts its
 half of the handshake with the bundle marked, so the pixel side receives the
 other registers again (with ENABLE clear).
 
-The flush synchronizer and the two stages that extend PBUSY have no reset and
-keep sampling on hclk while hresetn is low. The fabric side's view of the
-pixel reset is therefore valid from the first cycle after hresetn, whichever
-reset ends first. A pixel reset that is seen while hresetn is low also sets
-PRESET at the first hclk edge after hresetn, even where it has ended by then.
+The flush synchronizer, the two stages that extend PBUSY and a record of a
+pixel reset seen during hresetn have no reset, and they keep sampling on hclk
+through hresetn. The fabric side's view of the pixel reset is therefore valid
+from the first cycle after hresetn, whichever reset ends first. The record
+sets PRESET at the first hclk edge after hresetn, even where that pixel reset
+has ended by then.
 
 The AHB slave keeps running. Register reads and writes are answered as usual,
 and a register written while PBUSY is set (ENABLE included) is sent with the
@@ -559,9 +560,11 @@ bundle.
 hresetn resets the registers to their reset values, the fabric side of the
 queue and its half of the handshake. The pixel side sees the reset through
 its flush synchronizer: while it is seen and for two pclk cycles after, it
-clears its read pointer and pointer synchronizer, discards the entry in its
-write register, and drains nothing. Only whole entries are ever written into
-a table. The pixel side restarts its half of the handshake, and the fabric
+clears its read pointers, discards the entry in its write register, and
+drains nothing. Its write-pointer synchronizer is not cleared. The fabric
+write pointer stays at zero for the whole of hresetn (at least 8 pclk
+cycles), so all three stages hold zero before the flush ends. Only whole
+entries are ever written into a table. The pixel side restarts its half of the handshake, and the fabric
 side, with the bundle marked at reset, sends the reset values, which take
 effect at the next frame start. Pixels keep flowing throughout.
 
