@@ -164,6 +164,36 @@ foreach inst [$block getInsts] {
   $buffer setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
 }
 
+# ----------------------------------------------------------------
+#  Legal positions
+# ----------------------------------------------------------------
+
+# Clones and leaf buffers are legalized before anything is measured. Where
+# the rows around a group are full, the two can land far apart, and the
+# clone, which drives like a size-1 cell, would drive the long wire. Such a
+# leaf buffer is moved next to its clone and drives the wire itself.
+set leaf_reach [expr {20.0 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+
+proc inst_distance {first second} {
+  lassign [$first getLocation] x1 y1
+  lassign [$second getLocation] x2 y2
+  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+detailed_placement
+set moved_leaves 0
+foreach {gated_net group} $clone_groups {
+  set gate [[$gated_net getFirstOutput] getInst]
+  set leaf [$block findInst [$gate getName]_leaf]
+  if {[inst_distance $gate $leaf] > $leaf_reach} {
+    lassign [$gate getLocation] x y
+    $leaf setLocation [expr {$x + [[$gate getMaster] getWidth]}] $y
+    incr moved_leaves
+  }
+}
+detailed_placement
+puts "leaf buffers moved next to their clones: $moved_leaves"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -281,6 +311,20 @@ proc insert_in_front {leaf master name} {
   lassign [$anchor getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  return [list $buffer $x $y]
+}
+
+# Takes a buffer from insert_in_front out again
+proc remove_in_front {buffer} {
+  set upper [[$buffer findITerm A] getNet]
+  set net [[$buffer findITerm X] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $buffer} continue
+    $iterm disconnect
+    $iterm connect $upper
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
 }
 
 proc leaf_report {label} {
@@ -318,21 +362,62 @@ while {1} {
   estimate_parasitics -placement
 }
 
-set pad_count 0
+# Pads are legalized after each pass. Where the rows around a leaf are
+# full (the frame-bus stages at the die edge), the legalizer can move a pad
+# 70 to 110 um, which adds that wire to the branch: two such pads on one
+# frame-bus leaf of run X made it 0.26 ns late when routed. Such a pad is
+# placed again at the driver of its input net, and taken out, with no more
+# pads for its leaf, if it cannot stay within 20 um there either.
+set pad_reach  [expr {20.0 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set pad_count  0
+set pads_taken 0
+set unpadded   {}
+
+proc pad_moved {buffer x y} {
+  lassign [$buffer getLocation] legal_x legal_y
+  return [expr {abs($legal_x - $x) + abs($legal_y - $y)}]
+}
+
 for {set pass 1} {$pass <= 8} {incr pass} {
-  set padded 0
+  set inserted {}
   dict for {leaf arrival} [leaf_arrivals] {
-    if {$arrival < $target - $pad_window} {
-      insert_in_front $leaf $pad_master clkpad_$pad_count
+    if {$arrival < $target - $pad_window && $leaf ni $unpadded} {
+      lappend inserted $leaf [insert_in_front $leaf $pad_master clkpad_$pad_count]
       incr pad_count
-      incr padded
     }
   }
-  if {!$padded} break
+  if {![llength $inserted]} break
+  detailed_placement
+
+  set replaced {}
+  foreach {leaf pad} $inserted {
+    lassign $pad buffer x y
+    if {[pad_moved $buffer $x $y] > $pad_reach} {
+      set driver [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
+      lassign [$driver getLocation] x y
+      $buffer setLocation $x $y
+      lappend replaced $leaf [list $buffer $x $y]
+    }
+  }
+  if {[llength $replaced]} {
+    detailed_placement
+  }
+  foreach {leaf pad} $replaced {
+    lassign $pad buffer x y
+    set moved [pad_moved $buffer $x $y]
+    if {$moved > $pad_reach} {
+      puts [format "pad %s moved %.1f um from its driver, taken out" [$buffer getName] [expr {$moved / 1000.0}]]
+      remove_in_front $buffer
+      lappend unpadded $leaf
+      incr pads_taken
+    } else {
+      puts [format "pad %s placed at its driver, %.1f um off" [$buffer getName] [expr {$moved / 1000.0}]]
+    }
+  }
   estimate_parasitics -placement
   leaf_report "pass $pass"
 }
-puts "leaf balancing: $root_count root delay buffers, $pad_count pads"
+puts "leaf balancing: $root_count root delay buffers, [expr {$pad_count - $pads_taken}] pads, $pads_taken taken out again"
 
 # ----------------------------------------------------------------
 #  SRAM branch
