@@ -650,7 +650,12 @@ the ungated registers early. The ungated subtree therefore gets a common
 delay at its root, as far as its latest leaf allows, and every leaf whose
 registers still arrive more than 50 ps before the median of the clones'
 registers gets sg13g2_buf_2 pads at its clock input, one per pass, on
-parasitics estimated from placement. Each SRAM clock pin joins the net of
+parasitics estimated from placement. Clones, leaf buffers and pads are
+legalized before they are measured. A leaf buffer that lands over 20 um
+from its clone is moved next to it, so that the buffer drives the long wire
+and not the clone. A pad that lands over 20 um from its leaf is placed at
+the driver of its input net instead, or taken out if it cannot stay within
+20 um there either. Each SRAM clock pin joins the net of
 the ungated tree whose arrival is nearest to 0.4 ns before the mean
 register arrival at the slow corner.
 

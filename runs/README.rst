@@ -68,6 +68,10 @@ V   828609a    run U's second ECO stage   GDS            +0.014   0.00   +0.00 0
 W   828609a    runs U and V from a fresh  GDS            +0.014   0.00   +0.00 0        0   0.929    routing,
                clone; SIGNOFF PASS,                                                                  clock_tree,
                release 1.2                                                                           release
+X   cba8a07    reset and zone-count       second ECO     +0.016   0.00   +0.02 0        0   -        routing
+               repair; pclk skew 0.366
+               ns after the first ECO
+               stage, stopped
 === ========== ========================== ============== ======== ====== ===== ======== === ======== ==============
 
 2 Records
