@@ -6,7 +6,93 @@
 Nefta-PCU release notes
 =========================
 
-1 Release 1.2
+1 Release 1.3
+=============
+
+Release 1.3 of nefta_pcu is the routed block of run Y: the RTL of commit
+cba8a07, which repairs two defects of release 1.2, and the clock stage of
+commit a7c4592, built by ``make signoff`` in a fresh clone at commit
+a7c4592 and written out by ``make views``. The sign-off command passes on
+it (SIGNOFF PASS), every own check passes, and signoff/pending is empty.
+Release 1.2 (run W) is replaced; its notes follow in section 6.
+
+The release holds the items listed below.
+
+==================== ===========================================================
+Item                 Content
+==================== ===========================================================
+Specification        doc/specification.rst, doc/interface.rst
+Integration notes    doc/integration.rst
+Review findings      doc/design_review.rst (R1 to R11, S1 to S3, F1 to F8,
+                     C1 to C4, D1 to D3)
+Hand-off views       make views: GDS, LEF, netlist and power netlist, Liberty
+                     and SPEF at the slow and the fast corner, SDC per mode
+Stage table          runs/stage_table_routed.txt (run Y), with the clones
+                     before and after in runs/stage_table_clones.txt (run
+                     W against the merged variant at the tree stage)
+Run records          runs/README.rst and the records it lists
+==================== ===========================================================
+
+2 Changes since release 1.2
+===========================
+
+* A fabric reset no longer hides a pixel reset. The hclk synchronizer of
+  the pixel reset and the two stages that extend STATUS.PBUSY keep
+  sampling through hresetn, so PBUSY is valid from the first cycle after
+  hresetn, and a pixel reset seen while hresetn is low sets STATUS.PRESET
+  at the first edge after it (block specification, section 8.2). In
+  release 1.2 a TABLE_DATA write taken in the first two cycles after
+  hresetn survived a pixel reset that began up to 3.7 hclk cycles earlier
+  and was written into its table afterwards, PRESET stayed 0 after a pixel
+  reset inside hresetn and after a power-up with prst_n released first,
+  and STATUS read PBUSY 0 in the first cycle while the pixel domain was
+  still in reset.
+* The zone overflow count saturates at 2^18 - 1 (block specification,
+  section 5.2). In release 1.2 it wrapped, and a zone with exactly 2^18
+  overflowing pixels was passed with the neutral knee.
+* The bench's protocol, reset_fabric and zones runs test both repairs and
+  fail on release 1.2's RTL. The protocol run now expects PRESET 1 after
+  power-up, as the interface specification states.
+* The clock stage legalizes the clones, leaf buffers and pads before the
+  leaf balancing measures them (specification, section 10). Run X, the
+  first layout of the repaired RTL with release 1.2's flow, read 0.366 ns
+  of pclk register skew, because two pads of one frame-bus leaf had been
+  legalized 110 um away (runs/routing.rst, section 14).
+* Setup at the slow corner went from +0.014 ns to +0.007 ns. Hold went
+  from +0.003 ns to +0.048 ns at the fast corner, from +0.020 ns to +0.100
+  ns at the typical corner and from +0.036 ns to +0.192 ns at the slow
+  corner. The pclk register skew is 0.234 ns (0.221 ns in release 1.2),
+  and the power in the sustained workload 33.74 mW (33.76 mW).
+* The pins, floorplan, outline and grid are those of release 1.2.
+
+3 Open items
+============
+
+signoff/pending is empty. Setup at the slow corner is met by 7 ps, on
+lane 0's blue knee stage. The worst register clock-pin slew at the slow
+corner is 154 ps on pix_out_valid's register, 4 ps over the 150 ps for
+which the tree is built at that corner; the sign-off's limit of 150 ps at
+the typical corner holds there at 106.2 ps (runs/routing.rst, section 15).
+
+4 Extra DRC rules
+=================
+
+The kit's extra DRC rules were started on run Y's GDS with the sign-off
+run and had not ended when these notes were written.
+
+5 Not run
+=========
+
+* A routed run of the clone variant: its global-route repair stopped with
+  GRT-0228, so its stage table is taken at the tree stage. The clones
+  table was not generated again for run Y, because the merged variant's
+  table that it compares with was not kept; run Y's clone registers with
+  their fanout and slack are in runs/stage_table_routed.txt.
+* A typical-corner Liberty model, a shift-mode Liberty model and a
+  chip-level placement of the LEF.
+* Metal density, current density, capture-mode timing and fault coverage.
+
+6 Release 1.2
 =============
 
 Release 1.2 of nefta_pcu is the routed block of run W: RTL of commit
@@ -15,7 +101,8 @@ fresh clone at commit 57902e8, where that tree became the default flow,
 and written out by ``make views``. The sign-off command passes on it in
 the record and the release run (SIGNOFF PASS), every own check passes,
 including the clock report, and signoff/pending is empty. Release 1.1
-(run T) is replaced; its notes follow in section 6.
+(run T) is replaced; its notes follow in section 7. Release 1.2 is
+replaced by release 1.3.
 
 The release holds the items listed below.
 
@@ -34,8 +121,8 @@ Stage table          runs/stage_table_routed.txt (run W), with the clones
 Run records          runs/README.rst and the records it lists
 ==================== ===========================================================
 
-2 Changes since release 1.1
-===========================
+6.1 Changes since release 1.1
+-----------------------------
 
 * Each pclk clock gate is cloned by location before the tree is built: the
   85 pclk gates got 772 clones (97 gate cells became 869), each clone
@@ -62,31 +149,22 @@ Run records          runs/README.rst and the records it lists
 * The pins, floorplan, outline, grid and RTL are those of release 1.1.
   ``make TREE=gates`` builds release 1.1's tree.
 
-3 Open items
-============
+6.2 Open items of release 1.2
+-----------------------------
 
 signoff/pending is empty. Hold at the fast corner is met by 3 ps, after
 the sign-off's 50 ps of hold uncertainty, on the write data of lane 0's
 red regamma SRAM (regamma_data[26] to A_DIN[26]). It is met and thin: a
 change to that path's routing can break it.
 
-4 Extra DRC rules
-=================
+6.3 Extra DRC rules of release 1.2
+----------------------------------
 
 The kit's extra DRC rules ran to the end on run W's GDS: 862 rules, no
-marker, 7,064 s (runs/release.rst, section 3). The SRAMs are black boxes
+marker, 7,064 s (runs/release.rst, section 6). The SRAMs are black boxes
 to the deck, and density was not checked.
 
-5 Not run
-=========
-
-* A routed run of the clone variant: its global-route repair stopped with
-  GRT-0228, so its stage table is taken at the tree stage.
-* A typical-corner Liberty model, a shift-mode Liberty model and a
-  chip-level placement of the LEF.
-* Metal density, current density, capture-mode timing and fault coverage.
-
-6 Release 1.1
+7 Release 1.1
 =============
 
 Release 1.1 of nefta_pcu is the routed block of run T: RTL of commit
@@ -94,8 +172,8 @@ Release 1.1 of nefta_pcu is the routed block of run T: RTL of commit
 clone at commit 1b62131 and written out by ``make views``. The sign-off
 command passes on it, in the plain, the record and the release run
 (SIGNOFF PASS). It is not signed off, because the project's own clock
-report misses the pclk skew budget (section 6.2). It is replaced by
-release 1.2, and release 1.0's notes follow in section 7.
+report misses the pclk skew budget (section 7.2). It is replaced by
+release 1.2, and release 1.0's notes follow in section 8.
 
 The release holds the items listed below.
 
@@ -113,7 +191,7 @@ Stage table          runs/stage_table_routed.txt (run T), with the clones
 Run records          runs/README.rst and the records it lists
 ==================== ===========================================================
 
-6.1 Changes since release 1.0
+7.1 Changes since release 1.0
 -----------------------------
 
 * The first ECO stage puts an sg13g2_buf_4 beside each SRAM output whose
@@ -129,7 +207,7 @@ Run records          runs/README.rst and the records it lists
   fast corner went from +0.038 ns to +0.029 ns (runs/routing.rst,
   sections 9 and 10).
 
-6.2 Open items of release 1.1
+7.2 Open items of release 1.1
 -----------------------------
 
 One item stands in signoff/pending, as listed below.
@@ -142,20 +220,20 @@ pclk skew            0.524 ns against the 300 ps budget (own clock report);
                      own; three attempts in runs/clock_tree.rst
 ==================== ===========================================================
 
-6.3 Extra DRC rules of release 1.1
+7.3 Extra DRC rules of release 1.1
 ----------------------------------
 
 The kit's extra DRC rules ran to the end on run T's GDS: 862 rules, no
-marker, 6,825 s (runs/release.rst, section 6). They gave the same on run
+marker, 6,825 s (runs/release.rst, section 9). They gave the same on run
 S's GDS, which holds the same layout.
 
-7 Release 1.0
+8 Release 1.0
 =============
 
 Release 1.0 of nefta_pcu is the routed block of run Q: RTL of commit
 828609a and flow of commit 03a214b, built by ``make signoff`` in a fresh
 clone and written out by ``make views``. It is not signed off: the
-sign-off run ends with the misses of section 3, each in signoff/pending,
+sign-off run ends with the misses of section 8.2, each in signoff/pending,
 and the release run ends FAIL on them. Two earlier candidates of release
 1.0 were recorded and are replaced: run O (flow of commit e4f4bb2, commit
 15dcaf8), made without one ``make signoff``, and run P (flow of commit
@@ -177,7 +255,7 @@ Stage table          runs/stage_table_routed.txt as of commit 1b22a64 (run Q),
 Run records          runs/README.rst and the records it lists
 ==================== ===========================================================
 
-7.1 Changes since run P
+8.1 Changes since run P
 -----------------------
 
 * The routed ECO is split in two stages. Stage 8_1_eco repairs on the
@@ -191,7 +269,7 @@ Run records          runs/README.rst and the records it lists
 * Antennas, the SRAM input slews and the clock-pin slew, open in run P,
   are met; setup at the slow corner went from -0.092 ns to -0.074 ns.
 
-7.2 Open items of release 1.0
+8.2 Open items of release 1.0
 -----------------------------
 
 Each open item stands in signoff/pending with its figure and cause, as
@@ -210,9 +288,9 @@ SRAM output load     A_DOUT[9] of lane 1's red regamma SRAM, 64.08 fF against
 pclk skew            0.520 ns against the 300 ps budget (own clock report)
 ==================== ===========================================================
 
-7.3 Extra DRC rules of release 1.0
+8.3 Extra DRC rules of release 1.0
 ----------------------------------
 
 The kit's extra DRC rules ran to the end on run Q's GDS: 862 rules, no
-marker, 7,015 s (runs/release.rst, section 9), as they did on the GDS of
+marker, 7,015 s (runs/release.rst, section 12), as they did on the GDS of
 runs O and P.

@@ -2,11 +2,11 @@
 ..  release.rst  Releases of nefta_pcu: views and release checks
 .. ================================================================
 
-================================================================
-Run record: releases 1.2 (run W), 1.1 (run T) and 1.0 (run Q)
-================================================================
+==============================================================================
+Run record: releases 1.3 (run Y), 1.2 (run W), 1.1 (run T) and 1.0 (run Q)
+==============================================================================
 
-1 Release 1.2: database and views
+4 Release 1.2: database and views
 =================================
 
 Release 1.2 is the routed database of run W, made by ``make signoff`` in a
@@ -40,7 +40,7 @@ cell off VDD, as it must. A first ``make views`` in the same clone, before
 that commit, read back the same figures; its manifest named commit 57902e8
 as changed locally (signoff/pending emptied), and it was written again.
 
-2 Release 1.2: release run
+5 Release 1.2: release run
 ==========================
 
 The sign-off command ran three times on run W's database. ``make
@@ -73,7 +73,7 @@ Every own check passed in the ``make signoff`` run, the clock report
 among them (pclk register skew 0.221 ns at the slow corner, budget 0.300
 ns).
 
-3 Release 1.2: extra DRC rules
+6 Release 1.2: extra DRC rules
 ==============================
 
 The kit's extra DRC rules ran on run W's GDS, started as soon as it was
@@ -83,7 +83,7 @@ release runs went on in the same clone: 862 rules, no marker, 7,064 s
 (runs/drc_extra_W.txt). The SRAMs are black boxes to the deck, and density
 was not checked.
 
-4 Release 1.1: database and views
+7 Release 1.1: database and views
 =================================
 
 Release 1.1 is the routed database of run T, made by ``make signoff`` in a
@@ -124,7 +124,7 @@ route. From commit 57902e8 on, the default is the cloned-gate tree and
 ECO stage acts only with the cloned gates, and ``make TREE=gates`` has
 not been run to the end since.
 
-5 Release 1.1: release run
+8 Release 1.1: release run
 ==========================
 
 The sign-off command ran three times on run T's database. ``make signoff``
@@ -148,7 +148,7 @@ The own clock report, which is no part of the sign-off command, misses the
 pclk skew budget (0.524 ns against 0.300 ns) and stands in
 signoff/pending, so release 1.1 is not signed off.
 
-6 Release 1.1: extra DRC rules
+9 Release 1.1: extra DRC rules
 ==============================
 
 The kit's extra DRC rules ran on run S's GDS, started as soon as it was
@@ -160,8 +160,8 @@ date records zeroed, gives 0d3ac169cfb20df6 for both files (69900f254d0b066e
 for run Q's). The rules then ran on run T's GDS file itself, after its
 views, with 8 jobs: 862 rules, no marker, 6,825 s (runs/drc_extra_T.txt).
 
-7 Release 1.0: database and views
-=================================
+10 Release 1.0: database and views
+==================================
 
 Release 1.0 is the routed database of run Q, made by ``make signoff`` in a
 fresh clone with the flow of commit 03a214b (runs/routing.rst, section 7).
@@ -190,8 +190,8 @@ without error: the read-back failed on the LEF without pix_out_valid, the
 slow SPEF without its first net, the SDC naming pix_out_rdy and the power
 netlist with one cell off VDD, as it must.
 
-8 Release 1.0: release run
-==========================
+11 Release 1.0: release run
+===========================
 
 The sign-off command ran three times on run Q's database. ``make signoff``
 ran it plainly (runs/routing.rst, section 7.5). After signoff/pending was
@@ -224,8 +224,8 @@ The record check passed against the figures just recorded. The own clock
 report, which is no part of the sign-off command, misses the pclk skew
 budget (0.520 ns against 0.300 ns) and stands in signoff/pending.
 
-9 Release 1.0: extra DRC rules
-==============================
+12 Release 1.0: extra DRC rules
+===============================
 
 ``make drc-extra`` (signoff/nefta_pcu_drc_extra.toml, the same deck with
 the extra rules on) was run by hand as ``signoff run
@@ -251,7 +251,7 @@ each run say:
    note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
    note: density was not checked
 
-10 Earlier candidates of release 1.0: runs P and O
+13 Earlier candidates of release 1.0: runs P and O
 ==================================================
 
 Release 1.0 was recorded from run P (flow of commit 7078b1a, commit
