@@ -13,7 +13,8 @@ Release 1.3 of nefta_pcu is the routed block of run Y: the RTL of commit
 cba8a07, which repairs two defects of release 1.2, and the clock stage of
 commit a7c4592, built by ``make signoff`` in a fresh clone at commit
 a7c4592 and written out by ``make views``. The sign-off command passes on
-it (SIGNOFF PASS), every own check passes, and signoff/pending is empty.
+it in the plain, the record and the release run (SIGNOFF PASS), every own
+check passes, and signoff/pending is empty.
 Release 1.2 (run W) is replaced; its notes follow in section 6.
 
 The release holds the items listed below.

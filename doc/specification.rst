@@ -822,7 +822,7 @@ so its Metal4 supply pins lie across the TopMetal1 straps and meet them in
 via stacks without Metal5 straps. No shape is drawn on TopMetal2, which
 belongs to the chip. Static IR drop stays within 3% per rail with the supply
 fed at the crossings of the chip's TopMetal2 straps. The grid as built drops
-0.070% on VDD and 0.074% on VSS (run W, make signoff).
+0.075% on VDD and 0.118% on VSS (run Y, make signoff).
 
 For the IR check the chip's TopMetal2 straps are taken as horizontal, one of
 each net every 100 um. The first VDD strap lies 50 um above the lower core

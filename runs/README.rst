@@ -72,6 +72,10 @@ X   cba8a07    reset and zone-count       second ECO     +0.016   0.00   +0.02 0
                repair; pclk skew 0.366
                ns after the first ECO
                stage, stopped
+Y   cba8a07    clones, leaf buffers and   GDS            +0.007   0.00   +0.05 0        0   0.941    routing,
+               pads legalized before                                                                 clock_tree,
+               balancing; SIGNOFF PASS,                                                              release
+               release 1.3
 === ========== ========================== ============== ======== ====== ===== ======== === ======== ==============
 
 2 Records
@@ -85,14 +89,15 @@ X   cba8a07    reset and zone-count       second ECO     +0.016   0.00   +0.02 0
   changes that followed, with the stage table of the last run.
 * clock_tree.rst: the clock tree trials on the run J placement and the
   settings taken from them, run T's tree read by register depth, and the
-  trials of the tree with cloned gates (V1 to V7) that led to run U, and
-  release 1.2's tree (run W).
-* routing.rst: runs K, L, M, N, O, P, Q, R, S, T, U, V and W from the clock tree
-  to GDS, their sign-off runs and own checks, and the fixes between them.
+  trials of the tree with cloned gates (V1 to V7) that led to run U,
+  release 1.2's tree (run W) and release 1.3's (runs X and Y).
+* routing.rst: runs K, L, M, N, O, P, Q, R, S, T, U, V, W, X and Y from the
+  clock tree to GDS, their sign-off runs and own checks, and the fixes
+  between them.
 * zone_memory.rst: the zone memory's place, trial T0 against run O.
 * release.rst: the views, the release run and the extra DRC rules of
-  release 1.2 (run W), release 1.1 (run T) and release 1.0 (run Q), with
-  the earlier candidates of runs O and P.
+  release 1.3 (run Y), release 1.2 (run W), release 1.1 (run T) and release
+  1.0 (run Q), with the earlier candidates of runs O and P.
 
 Run K's hold figure is at the slow corner, where its beat-pipe clock arrived
 late; its overflow is that of the second global route (the first overflowed
@@ -116,6 +121,10 @@ the cloned-gate tree (runs/routing.rst, sections 11 and 12; run V's second
 ECO stage was run by hand from run U's database). Run W is ``make
 signoff`` in a fresh clone at commit 57902e8, whose default flow is that
 tree, and is release 1.2 (section 13); runs/layout_W.png,
-runs/stage_table_routed.txt, runs/stage_table_clones.txt and
-runs/clock_depth_W.txt come from run W, and runs/signoff.csv holds its
+runs/stage_table_clones.txt and runs/clock_depth_W.txt come from run W.
+Run X is ``make signoff`` in a fresh clone at commit cba8a07, the repaired
+RTL with release 1.2's flow, stopped in its second ECO stage (section 14).
+Run Y is ``make signoff`` in a fresh clone at commit a7c4592, and is
+release 1.3 (section 15); runs/layout_Y.png, runs/stage_table_routed.txt
+and runs/clock_depth_Y.txt come from run Y, and runs/signoff.csv holds its
 recorded sign-off figures.

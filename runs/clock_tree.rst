@@ -258,3 +258,45 @@ registers still sit one to three levels deeper than the gated ones, behind
 the root delay and the pads, and the latest (1.69 ns) are again the frame
 bus's first stage at the north end of the channel. Run W is release 1.2,
 and the clock report's row left signoff/pending with it.
+
+6.4 Release 1.3 (runs X and Y)
+------------------------------
+
+Run X laid out the repaired RTL of commit cba8a07 with release 1.2's
+flow. Its tree stage cloned the pclk gates into 780 clones and balanced
+the leaves with 159 pads, and after the first ECO stage the register
+spread was 0.366 ns at the slow corner (runs/routing.rst, section 14).
+The leaf balancing had measured each pad and leaf buffer at its unlegalized
+place, and the legalizer then moved one frame-bus pad 110 um into the
+channel edge and pulled one clone and its leaf buffer apart. From commit
+a7c4592 the clock stage legalizes the clones, leaf buffers and pads before
+it measures them, moves a leaf buffer next to its clone where they landed
+over 20 um apart, and places a pad that moved over 20 um at the driver of
+its input net instead. On the same placement that stage read 0.184 ns
+instead of 0.258 ns on placement estimates, with 7 leaf buffers moved and
+2 pads placed at their drivers.
+
+Run Y, the ``make signoff`` of that flow, read 0.234 ns of pclk register
+skew at the slow corner (1.422 to 1.655 ns, mean 1.545 ns), the SRAM clock
+pins 0.310 to 0.461 ns ahead of the register mean and the farthest port
+register 0.111 ns from it; at the fast corner 0.097 ns of skew (mean 0.645
+ns). Register clock-pin slew was 106.2 ps worst at the typical corner,
+which the sign-off checks, and 154 ps at the slow corner on pix_out_valid's
+register, whose clock comes from a buffer about 930 um away that the leaf
+balancing put in front of a net that also feeds tree buffers (0.296 ns on
+placement estimates in the tree stages of runs X and Y, so it is not due
+to the legalization change). Its tree by depth (runs/clock_depth_Y.txt):
+
+.. code-block:: text
+
+                               count      min     mean      max   spread
+   all registers                3859    1.422    1.545    1.655    0.234
+   depth 8 ungated                 2    1.422    1.439    1.457    0.035
+   depth 8 gated                3467    1.457    1.542    1.623    0.167
+   depth 9 ungated                68    1.488    1.510    1.538    0.050
+   depth 9 gated                   6    1.539    1.575    1.594    0.055
+   depth 10 ungated              316    1.525    1.583    1.655    0.130
+
+The earliest registers (1.42 ns) are the two ungated ones at depth 8, and
+the latest (1.66 ns) are again the frame bus's first stage at the north end
+of the channel. Six gated registers sit at depth 9, against 33 in run W.

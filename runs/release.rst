@@ -6,6 +6,76 @@
 Run record: releases 1.3 (run Y), 1.2 (run W), 1.1 (run T) and 1.0 (run Q)
 ==============================================================================
 
+1 Release 1.3: database and views
+=================================
+
+Release 1.3 is the routed database of run Y, made by ``make signoff`` in a
+fresh clone at commit a7c4592 (runs/routing.rst, section 15). Its GDS has
+the sha256 prefix bce208498f9c9c6a and the date-free digest
+fa4a88fa428f8f51 (scripts/gds_digest.py). After runs/signoff.csv was
+written from run Y's figures and committed (commit deddb14) and pulled into
+the same clone, which changes no stage input, ``make views check-views
+check-views-fault`` ran there with 3 threads for its OpenROAD sessions
+(its own VIEW_OPENROAD setting). The manifest names commit deddb14, with
+no local change. ``make check-views`` printed:
+
+.. code-block:: text
+
+   block: macro nefta_pcu, CLASS BLOCK, 1954.88 x 1312.76 um
+   block: 557 signal pins at the outline, shapes by layer: Metal2 201 Metal4 200 Metal3 156
+   block: nefta_pcu_slow.lib, 559 pins, 559 as in nefta_pcu.lef
+   slow func: nefta_pcu_slow.spef annotates every driver with a load, 246 drivers without load
+   slow func: nefta_pcu_func.sdc read, setup WNS 0.007 ns, hold WNS 0.192 ns
+   fast func: nefta_pcu_func.sdc read, setup WNS 2.318 ns, hold WNS 0.048 ns
+   slow shift: nefta_pcu_shift.sdc read, setup WNS 4.614 ns, hold WNS 0.192 ns
+   fast shift: nefta_pcu_shift.sdc read, setup WNS 6.337 ns, hold WNS 0.048 ns
+   read_views: nefta_pcu_power.v, 72944 instances, each on VDD (VDD,VDD!,VDDARRAY!) and VSS (VSS,VSS!)
+
+The read-back gives the sign-off's slow setup (+0.007 ns) and fast hold
+(+0.048 ns). ``make check-views-fault`` ended without error: the
+read-back failed on the LEF without pix_out_valid, the slow SPEF without
+its first net, the SDC naming pix_out_rdy and the power netlist with one
+cell off VDD, as it must.
+
+2 Release 1.3: release run
+==========================
+
+The sign-off command ran three times on run Y's database. ``make
+signoff`` ran it plainly, and every check passed, the record of release
+1.2's figures included (33.74 against 33.76 mW, 23,740 against 23,734
+timed endpoints, each within its tolerance):
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS nefta_pcu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+A run with ``--record`` then wrote runs/signoff.csv from run Y's figures
+and ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS nefta_pcu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+``signoff run signoff/nefta_pcu.toml --release`` at commit deddb14, with
+that file committed and signoff/pending empty, gave:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS nefta_pcu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every own check passed in the ``make signoff`` run, the clock report
+among them (pclk register skew 0.234 ns at the slow corner, budget 0.300
+ns).
+
+3 Release 1.3: extra DRC rules
+==============================
+
+The kit's extra DRC rules were started on run Y's GDS as soon as it was
+written, as ``signoff run signoff/nefta_pcu_drc_extra.toml --only drc -j
+4``, in the same clone. They had not ended when this record was written.
+
 4 Release 1.2: database and views
 =================================
 
