@@ -30,7 +30,7 @@ Hand-off views       make views: GDS, LEF, netlist and power netlist, Liberty
                      and SPEF at the slow and the fast corner, SDC per mode
 Stage table          runs/stage_table_routed.txt (run Y), with the clones
                      before and after in runs/stage_table_clones.txt (run
-                     W against the merged variant at the tree stage)
+                     Y against the merged variant at the tree stage)
 Run records          runs/README.rst and the records it lists
 ==================== ===========================================================
 
@@ -84,11 +84,9 @@ run and had not ended when these notes were written.
 5 Not run
 =========
 
-* A routed run of the clone variant: its global-route repair stopped with
-  GRT-0228, so its stage table is taken at the tree stage. The clones
-  table was not generated again for run Y, because the merged variant's
-  table that it compares with was not kept; run Y's clone registers with
-  their fanout and slack are in runs/stage_table_routed.txt.
+* A routed run of the clone variant: with run O's flow its global-route
+  repair stopped with GRT-0228, so its stage table is taken at the tree
+  stage, built again with run Y's flow.
 * A typical-corner Liberty model, a shift-mode Liberty model and a
   chip-level placement of the LEF.
 * Metal density, current density, capture-mode timing and fault coverage.

@@ -105,7 +105,7 @@ on 25 edges). Area is standard cells without fill. Run L's flow is that of
 commit 31183d3 and run N's that of commit 3dee491; runs/routed.png comes
 from run N. Trial T0 stopped when the incremental route after its
 global-route repair ended in congestion. Run O's flow is that of commit
-e4f4bb2; runs/stage_table_clones.txt comes from run O.
+e4f4bb2.
 
 Run P is ``make signoff`` in a fresh clone with the flow of commit 7078b1a
 (runs/routing.rst, section 6); runs/layout_P.png comes from run P. Run Q is
@@ -121,10 +121,11 @@ the cloned-gate tree (runs/routing.rst, sections 11 and 12; run V's second
 ECO stage was run by hand from run U's database). Run W is ``make
 signoff`` in a fresh clone at commit 57902e8, whose default flow is that
 tree, and is release 1.2 (section 13); runs/layout_W.png,
-runs/stage_table_clones.txt and runs/clock_depth_W.txt come from run W.
+runs/clock_depth_W.txt comes from run W.
 Run X is ``make signoff`` in a fresh clone at commit cba8a07, the repaired
 RTL with release 1.2's flow, stopped in its second ECO stage (section 14).
 Run Y is ``make signoff`` in a fresh clone at commit a7c4592, and is
-release 1.3 (section 15); runs/layout_Y.png, runs/stage_table_routed.txt
-and runs/clock_depth_Y.txt come from run Y, and runs/signoff.csv holds its
-recorded sign-off figures.
+release 1.3 (section 15); runs/layout_Y.png, runs/stage_table_routed.txt,
+runs/stage_table_clones.txt (against the merged variant built to the tree
+stage with run Y's flow) and runs/clock_depth_Y.txt come from run Y, and
+runs/signoff.csv holds its recorded sign-off figures.

@@ -54,7 +54,7 @@ checks on one database.
 | Hold, every corner | met | +0.048 ns fast, +0.100 ns typical, +0.192 ns slow (lane 0's red regamma SRAM write data) | sign-off slack |
 | Scan shift mode | met at 20 MHz | setup +4.614 ns, hold +0.048 ns | sign-off slack |
 | Stage slack, R, G and K stages | at most 2.5 ns, routed | +0.007 to +0.527 ns, every stage of both lanes met and none over 2.5 ns | make stage-table-routed (runs/stage_table_routed.txt) |
-| Cloned registers | fanout and slack before and after | 19 clones with their routed fanout and slack in run Y (runs/stage_table_routed.txt); against the 6 merged registers in runs/stage_table_clones.txt, from run W, which was not generated again for run Y; the merged variant's global-route repair stopped (GRT-0228), so its figures are at the tree stage (flow of run O) | runs/stage_table_routed.txt, runs/stage_table_clones.txt |
+| Cloned registers | fanout and slack before and after | 19 clones (routed, run Y) against 6 merged registers of the merged variant, built with run Y's flow to the tree stage (with run O's flow its global-route repair stopped, GRT-0228) | runs/stage_table_clones.txt |
 | Clock skew | 300 ps between pclk registers at the slow corner | 0.234 ns; insertion 1.545 ns mean, 1.655 ns latest (2.0 ns budget); SRAM clock pins 0.310 to 0.461 ns ahead of the register mean (run X, before the legalization change: 0.366 ns after its first ECO stage) | make clock-report, make clock-depth (runs/clock_depth_Y.txt) |
 | Port registers | within 300 ps of the mean arrival | 0.111 ns (pclk), 0.045 ns (hclk) | make clock-report |
 | Clock-pin slew | 150 ps, the tree built for it at the slow corner | 106.2 ps worst at typical, no pin over; at the slow corner 154 ps on pix_out_valid's register, 4 ps over (see Status) | sign-off clocks, make clock-depth |
