@@ -599,7 +599,9 @@ the pixel reset is seen is discarded by the flush that follows, as for a
 pixel reset alone, and no write is accepted while PBUSY is set. The hclk
 synchronizers of the read pointer and the acknowledge restart at zero with
 hresetn. The pixel side has already cleared both, because it sees the fabric
-reset within 3 pclk cycles.
+reset within 3 pclk cycles. At power-up the fabric side's view of the pixel
+reset starts unknown, and its synchronizer shows the pixel reset from its
+second hclk edge, within the 3-cycle minimum of hresetn.
 
 9 Clock gating and scan
 =======================
