@@ -78,8 +78,9 @@ the typical corner holds there at 106.2 ps (runs/routing.rst, section 15).
 4 Extra DRC rules
 =================
 
-The kit's extra DRC rules were started on run Y's GDS with the sign-off
-run and had not ended when these notes were written.
+The kit's extra DRC rules ran to the end on run Y's GDS: 862 rules, no
+marker, 4,989 s (runs/release.rst, section 3). The SRAMs are black boxes
+to the deck, and density was not checked.
 
 5 Not run
 =========

@@ -72,9 +72,19 @@ ns).
 3 Release 1.3: extra DRC rules
 ==============================
 
-The kit's extra DRC rules were started on run Y's GDS as soon as it was
+The kit's extra DRC rules ran on run Y's GDS, started as soon as it was
 written, as ``signoff run signoff/nefta_pcu_drc_extra.toml --only drc -j
-4``, in the same clone. They had not ended when this record was written.
+4`` in the same clone, and ended after 4,989 s with no marker
+(runs/drc_extra_Y.txt):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4989 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+The deck ran 862 KLayout rules. The SRAMs are black boxes to it, and
+density was not checked.
 
 4 Release 1.2: database and views
 =================================

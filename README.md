@@ -23,9 +23,9 @@ the repaired RTL (run X) missed the skew budget. Every own check passes,
 among them the clock report with the pclk register skew at 0.234 ns
 against its 300 ps budget, and signoff/pending is empty. After
 runs/signoff.csv was written from run Y's figures (commit deddb14),
-`signoff run --release` ended SIGNOFF PASS (30 passed). The figures below name the
-run and commit they come from. Release 1.2 (run W, commit 57902e8) is
-replaced and kept on record.
+`signoff run --release` ended SIGNOFF PASS (30 passed). The figures below
+name the run and commit they come from. Release 1.2 (run W, commit
+57902e8) is replaced and kept on record.
 
 ![nefta_pcu of run Y by unit: macros grey, flops of lane 0 blue, lane 1 green, zone unit orange, degamma points purple, frame bus red, fabric interface teal, other cells light grey; no wires or supply straps drawn](runs/layout_Y.png)
 
@@ -64,7 +64,7 @@ checks on one database.
 | Utilization | 53% | 53.2% of the 1934.88 x 1292.76 um core | sign-off placement |
 | Outline | 1.5:1 at 53%, die area 2,540,000 to 2,567,000 um2 | die 1954.88 x 1312.76 um, 2,566,288 um2 (the frozen outline) | sign-off goals, make outline |
 | Routing | signals on Metal1 to Metal5, no TopMetal2 | 0 router violations, 0 opens and shorts, no TopMetal2 shape | sign-off routing, make check-topmetal2 |
-| DRC, LVS | clean | 0 markers (main rules, 590 rules), LVS clean; extra rules: started on run Y's GDS and not ended when this was written (runs/release.rst, section 3) | sign-off drc, lvs; make drc-extra |
+| DRC, LVS | clean | 0 markers (main rules, 590 rules), LVS clean; extra rules: 0 markers of 862 rules on run Y's GDS (runs/drc_extra_Y.txt) | sign-off drc, lvs; make drc-extra |
 | Antennas | clean | no net over | sign-off antenna |
 | Static IR drop | 3% per rail | VDD 0.075%, VSS 0.118%, fed at a 100 um chip TopMetal2 grid | sign-off ir |
 | Power | - | 33.74 mW in the sustained workload (estimate, section 8.3 of doc/integration.rst); 30.14 mW in release 1.1, the clock gate clones and their tree take 3.2 mW more | sign-off power, scripts/clock_power.py |
@@ -75,10 +75,11 @@ checks on one database.
 
 ## Status
 
-Release 1.3 is signed off: the release run of the sign-off command ended SIGNOFF PASS, every own check passed
-in run Y, and signoff/pending is empty. Everything in the table passes
-except the clock-pin slew at the slow corner noted below, which the
-sign-off's limit (150 ps at the typical corner) does not cover.
+Release 1.3 is signed off: the release run of the sign-off command ended
+SIGNOFF PASS, every own check passed in run Y, and signoff/pending is
+empty. Everything in the table passes except the clock-pin slew at the
+slow corner noted below, which the sign-off's limit (150 ps at the typical
+corner) does not cover.
 
 Run Y is `make signoff` in a fresh clone at commit a7c4592, with an empty
 build folder and every stage run there (1 h 30 min at 8 threads,
